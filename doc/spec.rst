@@ -1,0 +1,262 @@
+ALU tile specification
+======================
+
+``alu_tile`` is a reconfigurable ALU tile for the baseband SoC of an O-RAN
+radio unit. Sixteen copies sit on the SoC's array network and run fixed-point
+kernels such as FFT, FIR filters, correlation and channel estimation. The tile
+is one flat ASAP7 block with about 50,000 standard cells and eleven SRAM
+macros, and it runs at 983.04 MHz (eight times the 122.88 MHz sample rate).
+
+A sequencer steps a program of up to 256 instructions. Each instruction picks
+one entry from each of four decoder tables, and the entries configure five
+ALUs, ten register files, ten data memories with their address generators and
+a full crossbar between them and the stream lanes. A register ring on its own
+100 MHz clock loads programs and tables and reads status. This class of tile is
+described in "Coarse-Grained Reconfigurable Computing for Power Aware
+Applications" (section III, the Montium tile processor) and in "Smart Chips for
+Smart Surroundings" (section 6.4.1).
+
+The ports, the instruction format, the table fields and the ring protocol are
+specified in the interface document (doc/interface.rst). This document gives
+the structure, the floorplan, the clocking and the budgets.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Instances
+     - Contents
+   * - Sequencer
+     - 1
+     - Program counter, program memory P (``fakeram7_256x34``) behind a
+       wrapper, two zero-overhead loop counters, repeat, wait conditions on lane
+       status, start and stop
+   * - Decoder tables
+     - 4 kinds
+     - ALU function, register-file addressing, crossbar routing and address
+       generation, ``TABLE_DEPTH`` entries each, held in flip-flops. Each slice
+       keeps its own fields of every entry
+   * - ALU
+     - 5
+     - Operand select with halved lane sums, 16x16 signed multiplier, 40-bit
+       adder and accumulator, narrowing with rounding and saturation, packed
+       output stage, link to the next ALU
+   * - Register file
+     - 10
+     - RFA0..RFA4 feed operand a and RFB0..RFB4 operand b, 4 x 32 bits each
+   * - Data memory
+     - 10
+     - M0..M9, ``fakeram7_256x32`` behind a wrapper that replays the last word
+       read, each with its address generator AGU0..AGU9
+   * - Crossbar
+     - 1
+     - 17 sources to 22 destinations, 32 bits wide. Each destination's 17:1
+       select sits beside the destination
+   * - Stream lanes
+     - 2 in, 2 out
+     - 32-bit valid/ready, a 4-word FIFO each, at the south edge
+   * - Ring node
+     - 1
+     - 16-bit ring stage on ``ring_clk`` and the core half of the configuration
+       port behind a four-phase handshake
+
+The five ALUs and their memories form five slices. Slice k holds ALU k, RFAk,
+RFBk, M(2k) and M(2k+1) with their address generators, the crossbar selects of
+those four destinations and its fields of the four tables. The link between
+neighbouring ALUs therefore runs between neighbouring slices.
+
+
+Pipeline
+--------
+
+Fetch, index broadcast, table lookup and address generation take the four
+cycles before the read cycle R. In R the memory word crosses the crossbar into a
+register file, and the ALU stages follow in R+1 to R+5. The result crosses the
+crossbar again in R+6 and is written at the edge that ends R+6, so a single ALU
+operation has a read-to-write latency of 7 cycles (the limit is 9).
+
+The read cycle is fixed by the instruction format, which schedules every memory
+operand into a register file in the cycle it is read. It holds the SRAM
+clock-to-output time, the crossbar spine and the register-file write, and it
+cannot be retimed without changing every kernel. The accumulator feedback in
+EX4 is a single-cycle loop. The write-back stage EX5 holds the narrowing, which
+a later change to round-half-to-even rounding extends, so it keeps at least
+100 ps of slack.
+
+A radix-2 butterfly uses the three-multiply form. For a twiddle W and data A
+and B, ALU0 forms k2 = Bi(Wr+Wi)/2, ALU1 forms k1 = Wr(Br+Bi)/2 and re = k1-k2,
+ALU2 forms k3 = Br(Wi-Wr)/2 and im = k1+k3 and packs t = (re, im), and in the
+next cycle ALU3 forms X = (A+t)/2 and ALU4 forms Y = (A-t)/2. The halved lane
+sums never saturate, and the halving in ALU3 and ALU4 scales every FFT stage by
+one half. One butterfly issues per cycle, so a 256-point FFT takes 1,024
+butterflies plus a pipeline drain per stage. The kernels document
+(doc/kernels.rst) gives the memory schedule and the measured cycle count.
+
+
+Flow control
+------------
+
+Lane traffic changes when results appear, never what they are. An instruction
+that takes a word from an empty input lane, or pushes one into a full output
+lane, freezes the whole datapath and sequencer. The freeze is decided one cycle
+ahead from the FIFO counts and is registered. It disables the clock gates and
+SRAM enables of the datapath and sequencer, while the lane FIFOs, the boundary
+registers and the ring side stay clocked so that the word ending the freeze can
+arrive. An SRAM does not hold its output while its enable is low, so every
+memory wrapper keeps a copy of the last word it delivered and replays it.
+
+A kernel whose lane read depends on its own earlier lane write uses the
+sequencer's wait until no lane write is in flight. Without it such a read can
+freeze the tile for good with the write held in the pipeline. The ring's stop
+command ends any freeze by flushing the pipeline.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Scan shift mode
+     - Uncertainty (setup, hold)
+   * - Core
+     - ``clk``
+     - 1017.25 ps
+     - 10 ns
+     - 30 ps, 8 ps
+   * - Ring
+     - ``ring_clk``
+     - 10 ns, asynchronous
+     - 10 ns
+     - 300 ps, 8 ps
+
+The two clocks never meet in a timed path. Single control bits cross through
+two-stage synchronizers behind a wrapper, and multi-bit fields cross as held
+data qualified by a synchronized request or acknowledge. Each domain has its
+own reset (``rst_n``, ``ring_rst_n``), taken through a reset synchronizer and
+applied synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. The core half of the configuration handshake is reset by the ring reset
+synchronized into ``clk``, so every ring request gets exactly one answer even
+when the core is reset on its own.
+
+The tile has two modes, ``func`` and ``shift``. Scan is full mux-D scan with
+SDFH cells, stitched by placement into 16 chains. The ring domain has a chain of
+its own, and no chain ends on the first stage of a synchronizer. Clock gates are
+ICG cells behind a wrapper, with their test enable on ``scan_en``.
+
+
+Interfaces and budgets
+----------------------
+
+Every lane and ring port is registered at the boundary, with one exception that
+valid/ready requires: ``lane_outN_ready`` drives the output register's load
+enable and the FIFO pop directly. In functional mode the lanes have 410 ps of
+input and output delay on ``clk``, because the network interface abuts the
+tile, and the ring ports have 5.0 ns on ``ring_clk``. In scan shift every port
+has 5.0 ns on its 10 ns clock. Ports are driven by ``BUFx2_ASAP7_75t_L`` and
+load 4 fF. Budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Path
+     - Estimate at SS (ps)
+     - Note
+   * - SRAM clock to output (218 ps typical, derated 10%)
+     - 240
+     - typical view only
+   * - Crossbar spine, slice 0 to slice 4 (about 220 um, buffered)
+     - 140
+     - 
+   * - 17:1 select with registered one-hot selects, register-file write
+     - 130
+     - 
+   * - Setup and uncertainty
+     - 60
+     - 
+   * - Read cycle, total against 1017
+     - 570
+     - 
+   * - Accumulator loop, 40-bit add and select
+     - 350
+     - 
+   * - Narrowing and packing
+     - 500
+     - keeps 100 ps spare
+
+The SRAM figures rest on the kit's typical-only view of the macros and are
+estimates.
+
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with its long edges east and west. The
+neighbouring tiles abut there, so the long edges carry no pins. The lane ports
+(136 pins) are on the south short edge, and the ring, clock, reset and scan
+ports (71 pins) on the north short edge. The core is sized at 46% starting
+utilization from the synthesized area with scan flip-flops plus the eleven
+macros, because the block is bound by wiring. The sizing section below gives the
+derivation from the synthesized netlist.
+
+The data memories lie end to end in two columns along the long edges. M0, M2,
+M4, M6 and M8 stand from south to north on the west edge, mirrored so that
+their pins, which are all on one side of the macro, face east. M1, M3, M5, M7
+and M9 stand on the east edge with their pins facing west. P stands above M8,
+facing east. Slice k is the band beside M(2k) and M(2k+1). A south band holds
+the lane FIFOs, the lane output selects and the freeze logic. A north band holds
+the sequencer beside P, the ring node by the north pins and the configuration
+port.
+
+The crossbar's 544 source wires run north to south through the channel between
+the columns on M5 and M7, and each slice taps them on M4 and M6. Signal routing
+stays on M2 to M7. M8 and M9 carry only power.
+
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps that also reach the macros' M4
+supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+Static IR drop must stay within 2% per rail, with 1.5 mW for each data memory
+and 1.2 mW for P.
+
+
+Clock tree
+----------
+
+The ``clk`` tree runs as a trunk down the channel from the north pin, on M6 and
+M7 with double width and spacing, and branches once in each band. The SRAM
+clock pins hang on the register tree, about 50 ps early, to pay their 50 ps hold
+requirement and to help the read cycle. ``ring_clk`` has a small local tree in
+the north band.
+
+
+Vt mix
+------
+
+Synthesis maps to LVT cells first, with RVT and SLVT also allowed. SLVT cells
+may be at most 28% of all cells.
+
+
+Verification
+------------
+
+A Python reference model (model/), bit-exact at the instruction level, came
+before the RTL. It maps the kernels, reports each kernel's table use and
+generates the programs, tables, inputs and expected lane outputs in
+tests/cases/. The SRAM macros are simulated with the project's own models
+(tb/models/), which write a plain word, give an unknown output while the enable
+is low and the old word during a write, because the kit's models OR each write
+into the stored word. The self-checking testbench (tb/) is written from the
+interface document and checks every lane output against the model.
