@@ -491,7 +491,8 @@ instruction, and link word is the link result word.
      - own, zero
      - (N, 0)
 
-The halving codes add in 17 bits and round half up, so they never saturate.
+The halving codes add in 17 bits and round half up. Only one input pair
+leaves the 16-bit range, 32767 minus -32768, and its lane saturates to 32767.
 
 Link
 ~~~~
@@ -580,7 +581,7 @@ select is not 0 pushes one word into its FIFO.
    * - 17
      - head word of ``lane_in1``
    * - 18..31
-     - none
+     - none, as code 0
 
 A destination takes the value that its source holds in the cycle in which the
 destination is written: RD for register files, WB for memory write data and
@@ -909,9 +910,10 @@ readable nor writable.
      - 4..0
      - ``TABLE_DEPTH``
 
-A ``control`` write is performed in the order ``stop``, ``clear``, ``start``.
-``stop`` and ``clear`` are never refused. A write that sets ``start`` while the
-tile is running is refused as a whole.
+A ``control`` write is performed in the order ``stop``, ``clear``, ``start``,
+so a write that sets ``stop`` and ``start`` restarts a running tile. ``stop``
+and ``clear`` are never refused. A write that sets ``start`` but not ``stop``
+while the tile is running is refused as a whole.
 
 
 Collisions and ordering
