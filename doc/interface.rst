@@ -111,10 +111,11 @@ Ports
 
 Lane ports are on the south edge. Ring, clock, reset and scan ports are on the
 north edge. Every lane and ring output is driven by a register, and every lane
-and ring input is captured in a register at the boundary, with two exceptions
-that valid/ready requires. ``lane_outN_ready`` drives the load enable of the
-output register and the pop of the output FIFO directly. ``lane_inN_ready`` is
-its register ANDed with the inverted synchronized core reset.
+and ring input is captured in a register at the boundary, with three exceptions
+that valid/ready and the core reset require. ``lane_outN_ready`` drives the
+load enable of the output register and the pop of the output FIFO directly.
+``lane_inN_ready`` and ``lane_outN_valid`` are their registers ANDed with the
+inverted synchronized core reset.
 
 A lane transfer takes place at a rising edge of ``clk`` at which both valid and
 ready are 1. The sender of ``lane_inN`` may change ``valid`` and ``data``

@@ -161,6 +161,9 @@ class Tile:
     def ring_write(self, address, data):
         """Perform one ring WRITE; returns 'DONE' or 'REFUSED'."""
         if address == ADDR_CONTROL:
+            if data >> 8 & 1 and not data >> 9 & 1 and self.running():
+                self.config_refused = True
+                return "REFUSED"
             if data >> 9 & 1:
                 self.fetching = False
                 self.pipeline = []

@@ -1,0 +1,61 @@
+// Result packing
+module alu_pack (
+  input  logic        clock,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic [2:0]  code,
+  input  logic [15:0] narrow,
+  input  logic [15:0] link_narrow,
+  input  logic [31:0] operand,
+  input  logic [31:0] link_word,
+  output logic [31:0] result
+);
+
+  logic        subtract;
+  logic        halve;
+  logic [31:0] lane_result;
+  logic [31:0] packed_result;
+  logic        result_clock;
+
+  // Decode lane operation
+  assign subtract = (code == 3'd4) | (code == 3'd6);
+  assign halve = (code == 3'd5) | (code == 3'd6);
+
+  // Add or subtract each lane in 18 bits
+  // The halved difference 32767 - (-32768) rounds to 32768, so it saturates too.
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic [17:0] left;
+    logic [17:0] right;
+    logic [17:0] total;
+    logic [16:0] value;
+
+    assign left = {{2{operand[16*l+15]}}, operand[16*l+15:16*l]};
+    assign right = {{2{link_word[16*l+15]}}, link_word[16*l+15:16*l]} ^ {18{subtract}};
+    assign total = left + right + 18'(subtract) + 18'(halve);
+    assign value = halve ? total[17:1] : total[16:0];
+    assign lane_result[16*l+15:16*l] = (value[16] ^ value[15]) ? {value[16], {15{~value[16]}}} : value[15:0];
+  end
+
+  // Pack lanes
+  always_comb begin
+    case (code)
+      3'd1: packed_result = {narrow, link_narrow};
+      3'd2: packed_result = {link_narrow, narrow};
+      3'd7: packed_result = {narrow, 16'd0};
+      default: packed_result = lane_result;
+    endcase
+  end
+
+  // Load result through its own gate
+  clock_gate u_gate (
+    .clock       (clock),
+    .enable      (enable),
+    .scan_en     (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result <= packed_result;
+  end
+
+endmodule
