@@ -532,7 +532,7 @@ Register-file addressing table
      - ``b_read``
      - Entry of RFBk read in EX1
 
-A register file is written only when its crossbar select is not 0. A read in
+A register file is written only when its crossbar select names a source (1 to 17). A read in
 EX1 sees every write made at earlier edges, including the write of the same
 instruction in its RD cycle.
 
@@ -675,7 +675,7 @@ bit-reversed mode the offset is reduced by at most one subtraction of the
 length, so keep the stride below the length.
 
 A step adds ``step`` to the working stride. When ``double`` is 1 it also doubles
-the working length (128 becomes 256, and 256 stays 256). The offset is not
+the working length, and a length above 128 becomes 256. The offset is not
 changed. A twiddle table of 128 entries, stored with W^e at address 2e, is read
 by stage s of a radix-2 FFT in bit-reversed mode with stride 1 and a length of
 2^s, which doubles at the end of every stage.

@@ -3,6 +3,7 @@ module agu (
   input  logic        clock,
   input  logic        scan_en,
   input  logic        core_reset,
+  input  logic        advance,
   input  logic [1:0]  config_write,
   input  logic [23:0] config_data,
   input  logic        restart,
@@ -36,7 +37,11 @@ module agu (
   logic [1:0] mode;
   logic [7:0] reversed;
   logic [7:0] mapped;
-  logic [8:0] advanced;
+  logic [7:0] advanced;
+  // Only the sign and the low byte of the reduced sum are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] reduced;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0] wrapped;
   logic [7:0] next_offset;
   logic [7:0] next_stride;
@@ -77,6 +82,8 @@ module agu (
   assign current_length = restart ? initial_length : length;
 
   // Form address; a write in WB takes the port from a read in AG
+  // Restart, read and write come straight from stage registers, and only the
+  // state update waits for advance, so the address path stays short.
   assign access = read | write;
   assign mode = write ? write_mode : read_mode;
 
@@ -87,13 +94,14 @@ module agu (
   assign mapped = (mode == BIT_REVERSED) ? reversed : current_offset;
   assign address = base + mapped;
 
-  // Advance offset once per cycle
-  assign advanced = {1'b0, current_offset} + {1'b0, current_stride};
-  assign wrapped = (advanced >= current_length) ? 8'(advanced - current_length) : advanced[7:0];
+  // Advance offset once per cycle; wrap by the sign of the reduced sum
+  assign advanced = current_offset + current_stride;
+  assign reduced = {2'b0, current_offset} + {2'b0, current_stride} - {1'b0, current_length};
+  assign wrapped = reduced[9] ? advanced : reduced[7:0];
 
   always_comb begin
     case (mode)
-      LINEAR: next_offset = advanced[7:0];
+      LINEAR: next_offset = advanced;
       MODULO, BIT_REVERSED: next_offset = wrapped;
       default: next_offset = current_offset;
     endcase
@@ -116,7 +124,7 @@ module agu (
       offset <= 8'd0;
       stride <= start_stride;
       length <= initial_length;
-    end else if (restart | access | step) begin
+    end else if (advance & (restart | access | step)) begin
       offset <= access ? next_offset : current_offset;
       stride <= next_stride;
       length <= next_length;

@@ -29,8 +29,6 @@ module alu (
   logic [31:0] ex4_operand;
   logic [31:0] ex5_operand;
   logic        ex4_add;
-  logic        ex4_product_keep;
-  logic        ex4_product_negate;
   logic        ex4_select_accumulator;
   logic        ex4_select_link;
   logic        ex4_select_lane;
@@ -43,6 +41,7 @@ module alu (
   logic [2:0]  ex5_pack;
   logic        ex5_pass;
   logic [31:0] product;
+  logic [31:0] product_term;
   logic [15:0] lane;
   logic        accumulate_enable;
   logic [39:0] accumulator;
@@ -75,7 +74,10 @@ module alu (
     .clock        (stage_clock),
     .multiplicand (multiplicand),
     .multiplier   (multiplier),
-    .product      (product)
+    .negate       (ex3_control[1]),
+    .zero         (ex3_control[2]),
+    .product      (product),
+    .product_term (product_term)
   );
 
   always_ff @(posedge stage_clock) begin
@@ -83,12 +85,9 @@ module alu (
     ex3_operand <= ex2_operand;
   end
 
-  // Decode product and addend selects for EX4
-  // The product register keeps X * Y for the link, so p_neg and p_zero act in EX4.
+  // Decode addend select for EX4
   always_ff @(posedge stage_clock) begin
     ex4_add <= ex3_control[0];
-    ex4_product_negate <= ex3_control[1] & ~ex3_control[2];
-    ex4_product_keep <= ~ex3_control[2];
     ex4_select_accumulator <= ex3_control[4:3] == 2'd1;
     ex4_select_link <= ex3_control[4:3] == 2'd2;
     ex4_select_lane <= ex3_control[4:3] == 2'd3;
@@ -108,9 +107,7 @@ module alu (
     .clock              (clock),
     .scan_en            (scan_en),
     .enable             (accumulate_enable),
-    .product            (product),
-    .product_keep       (ex4_product_keep),
-    .product_negate     (ex4_product_negate),
+    .product_term       (product_term),
     .link_product       (link_product_in),
     .lane               (lane),
     .select_accumulator (ex4_select_accumulator),

@@ -3,9 +3,7 @@ module alu_accumulator (
   input  logic        clock,
   input  logic        scan_en,
   input  logic        enable,
-  input  logic [31:0] product,
-  input  logic        product_keep,
-  input  logic        product_negate,
+  input  logic [31:0] product_term,
   input  logic [31:0] link_product,
   input  logic [15:0] lane,
   input  logic        select_accumulator,
@@ -15,9 +13,7 @@ module alu_accumulator (
   output logic [39:0] accumulator
 );
 
-  logic [39:0] product_term;
   logic [39:0] addend;
-  logic [1:0]  carry;
   logic [39:0] total;
   logic        accumulator_clock;
 
@@ -26,13 +22,8 @@ module alu_accumulator (
                 | ({40{select_link}} & {{8{link_product[31]}}, link_product})
                 | ({40{select_lane}} & {{9{lane[15]}}, lane, 15'd0});
 
-  // Complement product and addend
-  assign product_term = {{8{product[31]}}, product} & {40{product_keep}};
-
-  // Add with both two's complement carries
-  // Negating both terms needs a carry of 2, which one adder carry input can't take.
-  assign carry = {product_negate & negate, product_negate ^ negate};
-  assign total = (product_term ^ {40{product_negate}}) + (addend ^ {40{negate}}) + 40'(carry);
+  // Add product term and addend
+  assign total = {{8{product_term[31]}}, product_term} + (addend ^ {40{negate}}) + {39'd0, negate};
 
   // Load accumulator through its own gate
   clock_gate u_gate (

@@ -3,7 +3,10 @@ module alu_multiplier (
   input  logic        clock,
   input  logic [15:0] multiplicand,
   input  logic [15:0] multiplier,
-  output logic [31:0] product
+  input  logic        negate,
+  input  logic        zero,
+  output logic [31:0] product,
+  output logic [31:0] product_term
 );
 
   // Rows carry {~sign, magnitude} in place of a sign extension, so the
@@ -23,6 +26,8 @@ module alu_multiplier (
   logic [31:0]       reduced_carry;
   logic [31:0]       sum_row;
   logic [31:0]       carry_row;
+  logic [31:0]       total;
+  logic [31:0]       signed_total;
 
   // Recode multiplier in radix 4
   assign window = {multiplier, 1'b0};
@@ -79,9 +84,16 @@ module alu_multiplier (
     carry_row <= reduced_carry;
   end
 
-  // Add pair into the product register in EX3
+  // Add pair in EX3
+  assign total = sum_row + carry_row;
+
+  // Apply p_neg and p_zero ahead of the accumulator loop
+  // The product register keeps X * Y for the east link, so the signed term has its own register.
+  assign signed_total = negate ? -total : total;
+
   always_ff @(posedge clock) begin
-    product <= sum_row + carry_row;
+    product <= total;
+    product_term <= signed_total & {32{~zero}};
   end
 
 endmodule

@@ -5,25 +5,39 @@ module alu_narrowing (
   output logic [15:0] narrow
 );
 
-  logic [40:0] shifted;
-  logic [39:0] truncated;
+  logic [16:0] shifted;
+  logic [15:0] truncated;
   logic        round;
+  logic [23:0] differs;
+  logic [23:0] kept;
   logic        fits;
-  logic [16:0] rounded;
   logic        overflow;
+  logic [15:0] rounded;
 
   // Shift with one guard bit below
-  assign shifted = $signed({accumulator, 1'b0}) >>> shift;
-  assign truncated = shifted[40:1];
+  assign shifted = 17'($signed({accumulator, 1'b0}) >>> shift);
+  assign truncated = shifted[16:1];
 
   // Round half up from the guard bit
   // A tie detect for round-half-to-even only changes this increment.
   assign round = shifted[0];
-  assign rounded = {truncated[15], truncated[15:0]} + 17'(round);
+  assign rounded = truncated + 16'(round);
+
+  // Check the discarded high bits against the sign beside the shifter
+  for (genvar j = 0; j < 24; j++) begin : g_high
+    assign differs[j] = accumulator[15+j] ^ accumulator[39];
+
+    if (j < 15) begin : g_shifted_out
+      assign kept[j] = shift <= 4'(j);
+    end else begin : g_always_kept
+      assign kept[j] = 1'b1;
+    end
+  end
+
+  assign fits = ~(|(differs & kept));
+  assign overflow = round & (truncated == 16'h7fff);
 
   // Saturate to 16 bits
-  assign fits = (&truncated[39:15]) | ~(|truncated[39:15]);
-  assign overflow = rounded[16] ^ rounded[15];
-  assign narrow = (fits & ~overflow) ? rounded[15:0] : {accumulator[39], {15{~accumulator[39]}}};
+  assign narrow = (fits & ~overflow) ? rounded : {accumulator[39], {15{~accumulator[39]}}};
 
 endmodule

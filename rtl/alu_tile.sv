@@ -1,6 +1,6 @@
 // Reconfigurable ALU tile
 module alu_tile #(
-  parameter int TABLE_DEPTH = 8
+  parameter int TABLE_DEPTH = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,12 +3,13 @@ module crossbar_select (
   input  logic              clock,
   input  logic [4:0]        code,
   input  logic [16:0][31:0] sources,
-  output logic [16:0]       select,
+  output logic [1:0]        lane_select,
   output logic              active,
   output logic [31:0]       data
 );
 
   logic [16:0] decoded;
+  logic [16:0] select;
 
   // Decode source code; codes 0 and 18 to 31 select nothing
   always_comb begin
@@ -22,6 +23,8 @@ module crossbar_select (
     select <= decoded;
     active <= |decoded;
   end
+
+  assign lane_select = select[16:15];
 
   // Combine selected source
   always_comb begin

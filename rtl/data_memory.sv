@@ -2,6 +2,7 @@
 module data_memory (
   input  logic        clock,
   input  logic        scan_en,
+  input  logic        advance,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,25 +12,28 @@ module data_memory (
 );
 
   logic [31:0] ram_data;
+  logic        enable;
   logic        read_done;
   logic        hold_clock;
   logic [31:0] held_data;
 
   // Access the macro; a colliding read gets the old word of the write address
+  assign enable = advance & (read | write);
+
   fakeram7_256x32 u_ram (
     .rd_out  (ram_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
     .clk     (clock),
-    .ce_in   (read | write)
+    .ce_in   (enable)
   );
 
-  assign collision = read & write;
+  assign collision = advance & read & write;
 
   // Note a read at the last edge
   always_ff @(posedge clock) begin
-    read_done <= read;
+    read_done <= advance & read;
   end
 
   // Keep the word read

@@ -33,7 +33,8 @@ module lane_slice #(
   logic             issue_writes;
   logic [WB:0]      stage_writes;
   logic [EX5:0][9:0] stage_codes;
-  logic [1:0][16:0] select;
+  logic [1:0][1:0]  lane_select;
+  logic [1:0]       push_active;
 
   // Hold lane output selects
   assign table_word = config_write && (config_address[15:7] == 9'h004) && (config_address[2:0] == 3'd5);
@@ -71,17 +72,18 @@ module lane_slice #(
   // Select pushed words in WB
   for (genvar n = 0; n < 2; n++) begin : g_lane
     crossbar_select u_select (
-      .clock   (control_clock),
-      .code    (stage_codes[EX5][5*n+4:5*n]),
-      .sources (sources),
-      .select  (select[n]),
-      .data    (push_data[n])
+      .clock       (control_clock),
+      .code        (stage_codes[EX5][5*n+4:5*n]),
+      .sources     (sources),
+      .lane_select (lane_select[n]),
+      .active      (push_active[n]),
+      .data        (push_data[n])
     );
 
     assign push_next[n] = stage_writes[EX5] && source_code(stage_codes[EX5][5*n+4:5*n]);
-    assign push[n] = stage_writes[WB] && (|select[n]);
+    assign push[n] = stage_writes[WB] && push_active[n];
     assign take_next[n] = stage_writes[EX5] && ((stage_codes[EX5][4:0] == LANE_CODE + 5'(n)) || (stage_codes[EX5][9:5] == LANE_CODE + 5'(n)));
-    assign take[n] = stage_writes[WB] && (select[0][15+n] || select[1][15+n]);
+    assign take[n] = stage_writes[WB] && (lane_select[0][n] || lane_select[1][n]);
   end
 
   assign write_in_flight = issue_writes || (|stage_writes[EX5:0]);

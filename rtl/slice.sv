@@ -75,14 +75,14 @@ module slice #(
   logic [3:0]        ex1_read;
   logic [5:0][15:0]  write_fields;
   logic [5:0]        wb_write_control;
-  logic [16:0]       select_a;
-  logic [16:0]       select_b;
+  logic [1:0]        lane_select_a;
+  logic [1:0]        lane_select_b;
+  logic [1:0]        lane_select_even;
+  logic [1:0]        lane_select_odd;
   logic              active_a;
   logic              active_b;
-  // Memory write selects are read only for their lane bits
+  // A memory write of code 0 writes the word 0, so its activity is not needed
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [16:0]       select_even;
-  logic [16:0]       select_odd;
   logic              active_even;
   logic              active_odd;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -183,21 +183,21 @@ module slice #(
 
   // Select register file sources in RD
   crossbar_select u_select_a (
-    .clock   (stage_clock),
-    .code    (ag_xbar[4:0]),
-    .sources (sources),
-    .select  (select_a),
-    .active  (active_a),
-    .data    (write_data_a)
+    .clock       (stage_clock),
+    .code        (ag_xbar[4:0]),
+    .sources     (sources),
+    .lane_select (lane_select_a),
+    .active      (active_a),
+    .data        (write_data_a)
   );
 
   crossbar_select u_select_b (
-    .clock   (stage_clock),
-    .code    (ag_xbar[9:5]),
-    .sources (sources),
-    .select  (select_b),
-    .active  (active_b),
-    .data    (write_data_b)
+    .clock       (stage_clock),
+    .code        (ag_xbar[9:5]),
+    .sources     (sources),
+    .lane_select (lane_select_b),
+    .active      (active_b),
+    .data        (write_data_b)
   );
 
   // Write register files at the end of RD
@@ -246,21 +246,21 @@ module slice #(
 
   // Select memory write data in WB
   crossbar_select u_select_even (
-    .clock   (stage_clock),
-    .code    (write_fields[5][4:0]),
-    .sources (sources),
-    .select  (select_even),
-    .active  (active_even),
-    .data    (memory_write_data[0])
+    .clock       (stage_clock),
+    .code        (write_fields[5][4:0]),
+    .sources     (sources),
+    .lane_select (lane_select_even),
+    .active      (active_even),
+    .data        (memory_write_data[0])
   );
 
   crossbar_select u_select_odd (
-    .clock   (stage_clock),
-    .code    (write_fields[5][9:5]),
-    .sources (sources),
-    .select  (select_odd),
-    .active  (active_odd),
-    .data    (memory_write_data[1])
+    .clock       (stage_clock),
+    .code        (write_fields[5][9:5]),
+    .sources     (sources),
+    .lane_select (lane_select_odd),
+    .active      (active_odd),
+    .data        (memory_write_data[1])
   );
 
   // Address and access both memories
@@ -274,17 +274,18 @@ module slice #(
     assign config_word[0] = config_write & (config_address == 16'h0300 + 16'(4 * SLICE + 2 * m));
     assign config_word[1] = config_write & (config_address == 16'h0301 + 16'(4 * SLICE + 2 * m));
 
-    assign read = advance & stage_valid[AG] & (ag_agu[4*m+1:4*m] == 2'd1);
-    assign write = advance & stage_valid[WB] & wb_write_control[3*m];
+    assign read = stage_valid[AG] & (ag_agu[4*m+1:4*m] == 2'd1);
+    assign write = stage_valid[WB] & wb_write_control[3*m];
 
     agu u_agu (
       .clock        (clk),
       .scan_en      (scan_en),
       .core_reset   (core_reset),
+      .advance      (advance),
       .config_write (config_word),
       .config_data  (config_data[23:0]),
-      .restart      (advance & ag_restart),
-      .step         (advance & ag_step),
+      .restart      (ag_restart),
+      .step         (ag_step),
       .read         (read),
       .read_mode    (ag_agu[4*m+3:4*m+2]),
       .write        (write),
@@ -295,6 +296,7 @@ module slice #(
     data_memory u_memory (
       .clock      (clk),
       .scan_en    (scan_en),
+      .advance    (advance),
       .read       (read),
       .write      (write),
       .address    (address),
@@ -309,8 +311,8 @@ module slice #(
   for (genvar l = 0; l < 2; l++) begin : g_lane
     assign lane_take_next[l] = (stage_valid[AG] & ((ag_xbar[4:0] == LANE_CODE + 5'(l)) | (ag_xbar[9:5] == LANE_CODE + 5'(l))))
                              | (stage_valid[EX5] & ((write_fields[5][4:0] == LANE_CODE + 5'(l)) | (write_fields[5][9:5] == LANE_CODE + 5'(l))));
-    assign lane_take[l] = ~discard & ((stage_valid[RD] & (select_a[15+l] | select_b[15+l]))
-                                    | (stage_valid[WB] & (select_even[15+l] | select_odd[15+l])));
+    assign lane_take[l] = ~discard & ((stage_valid[RD] & (lane_select_a[l] | lane_select_b[l]))
+                                    | (stage_valid[WB] & (lane_select_even[l] | lane_select_odd[l])));
   end
 
 endmodule

@@ -1,0 +1,42 @@
+# ALU tile build and checks
+
+PYTHON   ?= python3
+SIGNOFF  := signoff/alu_tile.toml
+THREADS  ?= 4
+
+include flow/flow.mk
+
+.PHONY: all model cases lint bench function ci help
+
+all: place
+
+# Reference model self-test
+model:
+	$(PYTHON) -m model.check
+
+# Regenerate the test cases and hold them to the committed copies
+cases:
+	$(PYTHON) model/generate_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module alu_tile scripts/lint.vlt \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/models/fakeram7_256x32.v tb/models/fakeram7_256x34.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Testbench on the RTL
+bench:
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+# Testbench, coverage and mutants on the RTL
+function:
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Every check that CI runs, with a count of passes and failures
+ci:
+	bash scripts/ci.sh
+
+help:
+	@echo "targets: model cases lint bench function synth floorplan place early check-floorplan ci"
