@@ -42,12 +42,30 @@
     "files": [
       "tb/models/fakeram7_256x32.v",
       "tb/models/fakeram7_256x34.v",
+      "tb/tile_tb_pkg.sv",
+      "tb/ring_driver.sv",
+      "tb/lane_source.sv",
+      "tb/lane_sink.sv",
       "tb/alu_tile_tb.sv"
     ],
-    "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=fft_workload",
+      "+test=latency",
+      "+test=alu",
+      "+test=agu",
+      "+test=crossbar",
+      "+test=backpressure +seed=1",
+      "+test=collision",
+      "+test=loopback",
+      "+test=overwrite",
+      "+test=ring",
+      "+test=resets",
+      "+test=kernels"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tile.py",
