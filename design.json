@@ -71,7 +71,7 @@
   "model": "model/tile.py",
   "macros": ["fakeram7_256x32", "fakeram7_256x34"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/alu_tile_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/alu_tile.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

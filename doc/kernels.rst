@@ -68,7 +68,17 @@ load run followed by a compute run, and the tables are rewritten between them.
      - 75 per 2 outputs
 
 The FFT sets the floor of ``TABLE_DEPTH`` at 10. The targeted test cases use
-at most 10 entries per table, and the ``crossbar`` case reaches 10.
+at most 10 entries per table. The ``crossbar`` case reaches 10 in the
+crossbar table. The ``table_sweep`` case fills the register-file, ALU and
+crossbar tables to 10 entries with distinct words in every slice, and the
+``agu_sweep`` case does the same for the address generation table.
+
+In each sweep, every table word is replaced in turn by the word of each entry
+whose index differs from its own in one bit, by the word of entry 9 and by
+the word that it held before, and the run is repeated. ``python3 -m
+model.check`` requires that each replacement changes a lane word, the status
+or a memory word that the case sends out, so that an entry that is written to
+the wrong place, or not written, is seen.
 
 FFT-256
 -------

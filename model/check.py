@@ -5,7 +5,7 @@ import sys
 
 import numpy as np
 
-from model import correlation, crossbar, fft256, fir, generate_cases, targeted
+from model import correlation, crossbar, fft256, fir, generate_cases, sweep, targeted
 from model.case import simulate
 from model.tile import join, reverse8, sat16, split
 
@@ -162,6 +162,43 @@ def check_crossbar():
     expect(max(max(use.values()) for use in case.table_use) <= 10, "table use at most 10 per run")
 
 
+def check_sweep():
+    print("Table sweeps")
+    for name, parts, window in (("table_sweep", sweep.table_sweep_parts(), sweep.TABLE_DUMP_WORDS),
+                                ("agu_sweep", sweep.agu_sweep_parts(), 256)):
+        swept = sweep.SWEPT[name]
+        for r, kind in swept.items():
+            program, config, _, _ = parts[r]
+            words = sweep.table_words(program.image(config), kind)
+            slices = {s for _, s in words}
+            columns = [[words[(e, s)][1] for e in range(sweep.DEPTH) if (e, s) in words] for s in sorted(slices)]
+            distinct = all(len(set(column)) == sweep.DEPTH and 0 not in column for column in columns)
+            expect(program.table_use()[kind] == sweep.DEPTH and distinct,
+                   "%s run %d: %d distinct non-zero %s entries in each of %d slices" % (name, r, sweep.DEPTH, kind, len(slices)))
+        tried, hidden = sweep.sensitivity(parts, swept, window)
+        expect(not hidden, "%s: each of %d table word changes shows in a lane word, the status or a dumped memory word" % (name, tried))
+
+    # Long strides predicted apart from the model
+    case = simulate(sweep.agu_sweep_case())
+    for run, stride in enumerate(sweep.STRIDES):
+        begin = case.runs[run]["outputs"]
+        end = case.runs[run + 1]["outputs"]
+        expected = ([], [])
+        for m in range(10):
+            offset = 0
+            base = sweep.stride_base(run, m)
+            bitrev = sweep.STRIDE_MODES[(m + run) % 3] == "bitrev"
+            for _ in range(sweep.STRIDE_READS):
+                address = (base + (reverse8(offset) if bitrev else offset)) & 0xFF
+                expected[m % 2].append(sweep.fill_word(m, address))
+                offset = (offset + stride) & 0xFF
+        got = (case.lane_out0[begin[0]:end[0]], case.lane_out1[begin[1]:end[1]])
+        expect(got == expected, "stride %d: reads of all ten AGUs at the predicted addresses" % stride)
+    highs = [sum(sweep.stride_base(run, m) >> 7 for run in range(len(sweep.STRIDES))) for m in range(10)]
+    expect(min(highs) >= 1, "every AGU has a base with bit 7 set")
+    expect(all(not run["collisions"] and run["status"] == 0x04 for run in case.runs), "no collision, only done in the status")
+
+
 def check_files():
     print("Generated files")
     for case in generate_cases.all_cases():
@@ -186,6 +223,7 @@ def main():
     check_correlation()
     check_targeted()
     check_crossbar()
+    check_sweep()
     check_files()
     if failures:
         print("FAILED: %d check(s)" % len(failures))
