@@ -6,7 +6,7 @@ THREADS  ?= 4
 
 include flow/flow.mk
 
-.PHONY: all model cases lint bench function ci help
+.PHONY: all model cases lint bench function coverage ci help
 
 all: place
 
@@ -33,6 +33,10 @@ bench:
 # Testbench, coverage and mutants on the RTL
 function:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Line and branch coverage of all runs
+coverage:
+	signoff run $(SIGNOFF) -j $(THREADS) --only coverage --out build/signoff/coverage
 
 # Every check that CI runs, with a count of passes and failures
 ci:

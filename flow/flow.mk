@@ -1,0 +1,112 @@
+# Flow targets for alu_tile
+
+# Each stage runs from the previous stage's database and is rebuilt when the
+# content of its inputs changes. File dates are not used, because the build
+# folder outlives the checkout. A stage's hash file lists the sha256 of its
+# inputs and the hash file of the stage before it, and is only rewritten
+# when that list changes.
+
+FLOW_PROJECT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD    ?= $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/alu_tile/base
+FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/alu_tile/base
+FLOW_LOGS      = $(FLOW_BUILD)/logs/asap7/alu_tile/base
+FLOW_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+FLOW_THREADS  ?= 4
+
+# ORFS with the project's settings
+# DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS after the
+# design's settings, so the whole list goes on the command line. Synthesis
+# also leaves out SLVT, which ABC would otherwise pick for over a third of
+# the cells; timing repair swaps it in where a path needs it.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+                 WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+                 $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+FLOW_ORFS      = $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_YOSYS     = $(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
+
+# Inputs of each stage, relative to the project
+FLOW_RTL       = $(or $(VERILOG_FILES),$(shell $(FLOW_PYTHON) $(FLOW_PROJECT)/flow/design_files.py $(FLOW_PROJECT) --relative))
+YOSYS_INPUTS   = $(FLOW_RTL) flow/config.mk flow/synth.mk flow/design_files.py
+SYNTH_INPUTS   = flow/alu_tile.sdc flow/parasitics.tcl
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan_size.tcl flow/pins.tcl flow/scan_replace.tcl \
+                   flow/macro_place.tcl flow/pdn.tcl flow/check_grid.tcl flow/flow_checks.tcl
+PLACE_INPUTS   = flow/place.mk flow/scan_stitch.tcl flow/place_report.tcl flow/flow_checks.tcl \
+                 flow/check_sdc.tcl
+
+.PHONY: synth floorplan place early check-floorplan flow-times FORCE
+FORCE:
+
+# Hash a stage's inputs
+# Usage: $(call flow_hash,STAGE,FILES,PREVIOUS_HASH,SETTINGS)
+define flow_hash
+	@mkdir -p $(FLOW_BUILD)
+	@cd $(FLOW_PROJECT) && sha256sum $(2) > $(FLOW_BUILD)/$(1).hash.new
+	@cat /dev/null $(3) >> $(FLOW_BUILD)/$(1).hash.new
+	@echo '$(4)' >> $(FLOW_BUILD)/$(1).hash.new
+	@if cmp -s $(FLOW_BUILD)/$(1).hash.new $(FLOW_BUILD)/$(1).hash; then \
+	  rm $(FLOW_BUILD)/$(1).hash.new; \
+	else \
+	  mv $(FLOW_BUILD)/$(1).hash.new $(FLOW_BUILD)/$(1).hash; echo "$(1): inputs changed"; \
+	fi
+endef
+
+$(FLOW_BUILD)/yosys.hash: FORCE
+	$(call flow_hash,yosys,$(YOSYS_INPUTS),,$(FLOW_SYNTH_DONT_USE))
+
+$(FLOW_BUILD)/synth.hash: $(FLOW_BUILD)/yosys.hash FORCE
+	$(call flow_hash,synth,$(SYNTH_INPUTS),$<,$(FLOW_DONT_USE))
+
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.hash FORCE
+	$(call flow_hash,floorplan,$(FLOORPLAN_INPUTS),$<)
+
+$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/floorplan.hash FORCE
+	$(call flow_hash,place,$(PLACE_INPUTS),$<)
+
+# Synthesis
+$(FLOW_BUILD)/yosys.done: $(FLOW_BUILD)/yosys.hash
+	$(FLOW_YOSYS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# Synthesized database with the constraints
+# A change of the SDC or the parasitics alone does not repeat Yosys.
+$(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/synth.hash $(FLOW_BUILD)/yosys.done
+	cp $(FLOW_PROJECT)/flow/alu_tile.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_ORFS) do-1_synth
+	touch $@
+
+# Floorplan, macros, taps and power grid
+$(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.hash $(FLOW_BUILD)/synth.done
+	$(FLOW_ORFS) clean_floorplan
+	$(FLOW_ORFS) do-floorplan
+	touch $@
+
+# Placement with timing repair and the constraint checks
+# The repaired database replaces 3_place.odb, which the clock tree reads.
+$(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/floorplan.done
+	$(FLOW_ORFS) clean_place
+	$(FLOW_ORFS) do-place
+	$(FLOW_ORFS) do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	SIGNOFF_MODE=flow $(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/check_sdc.tcl \
+	  RUN_LOG_NAME_STEM=3_7_check_sdc run
+	touch $@
+
+synth: $(FLOW_BUILD)/synth.done
+floorplan: $(FLOW_BUILD)/floorplan.done
+place: $(FLOW_BUILD)/place.done
+
+# Early sign-off on the placed database
+early: place
+	cd $(FLOW_PROJECT) && signoff run signoff/alu_tile.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# Floorplan and scan targets on the placed database
+check-floorplan: place
+	cd $(FLOW_PROJECT) && FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit -python scripts/check_floorplan.py
+
+# Run times of each stage
+flow-times:
+	@$(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS)

@@ -1,0 +1,20 @@
+# Placement settings for alu_tile
+
+# Global placement
+export PLACE_DENSITY          = 0.56
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan stitching
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_ASYNC_PORTS      = rst_n ring_rst_n
+
+# Detailed placement and timing repair
+export POST_DETAIL_PLACE_TCL             = $(FLOW_DIR)/parasitics.tcl
+export SETUP_SLACK_MARGIN                = 0
+export HOLD_SLACK_MARGIN                 = 20
+export TNS_END_PERCENT                   = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
