@@ -223,6 +223,47 @@ the columns on M5 and M7, and each slice taps them on M4 and M6. Signal routing
 stays on M2 to M7. M8 and M9 carry only power.
 
 
+Sizing
+------
+
+The decoder table depth moves the cell count most, and it limits how many
+instruction kinds a kernel can use. It is set from the first synthesis. At the
+planned depth of 8 the tile synthesized to 64,744 cells, with about 1,350 cells
+of tables in each slice, so every depth from 4 to 16 lies above 50,000 cells.
+The depth nearest 50,000 is therefore the smallest one that the kernels allow.
+The FFT-256 program uses 10 entries of the address generation table
+(doc/kernels.rst), so ``TABLE_DEPTH`` is 10.
+
+The outline is sized from the netlist synthesized at that depth. Each
+flip-flop counts at the area of its scan twin, because the floorplan swaps
+every flip-flop to an SDFH cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Quantity
+     - Value
+   * - Standard cells at depth 10
+     - 67,814
+   * - Standard-cell area with scan flip-flops
+     - 9,829 um2
+   * - Macro area (ten 8.36 x 42 um, one 8.93 x 42 um)
+     - 3,886 um2
+   * - Core area at 46% utilization
+     - 29,816 um2
+   * - Core, on the 0.27 um grid with 4:1 die
+     - 85.32 x 349.38 um
+   * - Die, with a 1.35 um core margin
+     - 88.02 x 352.08 um
+   * - Starting utilization
+     - 46.01%
+
+The two macro columns hold 5 x 42 um of data memories on the east edge and
+6 x 42 um with P on the west edge. The 252 um west column leaves a south band
+for the lanes and a north band for the sequencer and ring node.
+
+
 Power grid
 ----------
 

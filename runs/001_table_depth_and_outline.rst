@@ -59,10 +59,19 @@ The core area is (9,831.4 + 3,886.3) / 0.46 = 29,821 um2. With a 1.35 um core
 margin and a die four times as tall as wide, that gives a die of 88.02 x
 352.08 um on the 0.27 um grid, and a starting utilization of 46.02%.
 
-Open
-----
+Later synthesis without SLVT
+----------------------------
 
-The SLVT share at synthesis is 43.8%, above the 28% that the specification
-allows. Synthesis picks SLVT cells freely, so the Vt mix must be bounded in the
-flow. The cell count is 36% above the planned 50,000, which the specification
-calls an estimate.
+The SLVT share above is 43.8%, over the 28% that the specification allows,
+because synthesis picks SLVT cells freely. Synthesis now leaves SLVT out (run
+002). The netlist at depth 10 then counts 67,814 cells (54.1% LVT, 45.9% RVT)
+and 12,914 um2 with the macros, and the floorplan script gives the same
+outline::
+
+   standard cells with scan flops (um2)   9828.9
+   core (um)                              85.320 x 349.380
+   die (um)                               88.020 x 352.080
+   starting utilization                   0.4601
+
+The cell count is 36% above the planned 50,000, which the specification calls
+an estimate.

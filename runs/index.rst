@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow or of the bench. Slack is the worst setup
+(WNS) and hold slack at SS, with ideal clocks before the clock tree. Area is
+the standard-cell area without the macros. Records of the runs that decided
+something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 12 9 9 9 9 8 10 8
+
+   * - Run
+     - What
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001a
+     - First synthesis, depth 8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,614
+     - 001
+   * - 001b
+     - Second synthesis, depth 10
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,111
+     - 001
+   * - 002a
+     - Placement, SLVT in synthesis
+     - placement
+     - 0
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 002
+   * - 002b
+     - Placement, SLVT left out of synthesis
+     - placement
+     - +25.7
+     - 0
+     - +6.3
+     - 
+     - 
+     - 9,657
+     - 002
+   * - 003
+     - Bench and mutants on the RTL
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 003
