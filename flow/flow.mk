@@ -105,7 +105,7 @@ early: place
 
 # Floorplan and scan targets on the placed database
 check-floorplan: place
-	cd $(FLOW_PROJECT) && FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit -python scripts/check_floorplan.py
+	cd $(FLOW_PROJECT) && openroad -no_splash -exit -python scripts/check_floorplan.py --results $(FLOW_RESULTS)
 
 # Run times of each stage
 flow-times:
