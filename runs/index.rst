@@ -70,3 +70,13 @@ something are beside this file.
      - 
      - 
      - 003
+   * - 004
+     - Flow checks on bad inputs, CI on a fresh clone
+     - placement
+     - +25.7
+     - 0
+     - +6.3
+     - 
+     - 
+     - 9,657
+     - 004

@@ -74,6 +74,8 @@ Open:
   rounding change needs. The routed timing will tell.
 - The SRAM enables are not blocked during scan shift, so a shift overwrites
   memory contents.
+- `make ci` took about 26 minutes on a fresh clone (run 004), over the
+  20-minute aim, mostly in timing-driven global placement.
 - Gate-level simulation has not been run. The RTL simulates at about 22,000
   core cycles per second in Verilator, so gate-level runs will be much slower.
 
