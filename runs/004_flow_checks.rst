@@ -40,7 +40,8 @@ checked by count, because a full trace takes about 50 s a net.
 
 In CI on a fresh clone (8 threads for the flow, the bench with coverage and
 mutants beside it on 6), the flow from RTL to the checked placement took
-1,387 s and the whole of `make ci` about 26 minutes, most of it timing-driven global placement (427 to 524 s on 4
-threads). Without timing-driven placement the worst slack before repair was
--229 ps, and with one timing pass -38 ps, so the stock setting stays and CI
-runs past the 20-minute aim. The eight CI steps ended with "8 passed, 0 failed".
+1,387 s, and the whole of ``make ci`` about 26 minutes. Timing-driven global
+placement is most of it (427 to 524 s on 4 threads). Without timing-driven
+placement the worst slack before repair was -229 ps, and with one timing pass
+-38 ps, so the stock setting stays and CI runs past the 20-minute aim. The
+eight CI steps ended with ``8 passed, 0 failed``.
