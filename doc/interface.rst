@@ -135,9 +135,10 @@ core half of the configuration port. ``ring_clk`` runs the ring node. The two
 clocks are asynchronous. In scan shift both run at 100 MHz.
 
 Each reset is synchronized to its own clock by a two-stage synchronizer and is
-then applied synchronously. A reset therefore takes effect at the second rising
-edge after its port falls and ends at the second rising edge after its port
-rises. Both resets must be held low for at least three cycles of their clock.
+then applied synchronously. The synchronized reset therefore rises at the
+second rising edge after its port falls, and registers clear at the edge after
+that. It falls at the second rising edge after the port rises. Both resets must
+be held low for at least three cycles of their clock.
 
 The table below lists what each reset does when it is applied alone, while the
 other domain keeps running. State that the table does not name keeps its value.
@@ -805,8 +806,9 @@ The node holds one request at a time. It passes the request to the core half
 of the configuration port through a four-phase handshake, and the core half
 answers DONE or REFUSED exactly once. A write is performed at most once, and
 only a request answered DONE was performed. The node is free again when the
-handshake has returned to idle. Its answer is kept for POLL until the next
-request is accepted. The data words of a POLL answer are 0 unless the answer is
+handshake has returned to idle, and a POLL answers PENDING until then, so after
+a DONE or REFUSED answer the next request is accepted. The answer is kept for
+POLL until the next request is accepted. The data words of a POLL answer are 0 unless the answer is
 DONE to a READ.
 
 The core half refuses every request while the core reset is applied. It
@@ -951,6 +953,12 @@ Collisions and ordering
      - The pipeline is discarded, the freeze ends and the sequencer stops.
    * - Ring ``stop`` while stopped
      - No effect.
+   * - Ring ``stop`` in the cycle of an RD or WB action
+     - The action is discarded with the rest of the pipeline, including its
+       register file, memory and lane writes and its lane pops.
+   * - Program counter and ``done`` after a stop
+     - A ``STOP`` operation leaves the program counter at its own address and
+       sets ``done``. A ring ``stop`` leaves ``done`` clear.
    * - ``LOOP`` step or ``RESTART`` while writes are in flight
      - The later write accesses use the new address generator values.
    * - Words on a lane output and a core reset
