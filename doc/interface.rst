@@ -958,7 +958,7 @@ Collisions and ordering
        register file, memory and lane writes and its lane pops.
    * - Program counter and ``done`` after a stop
      - A ``STOP`` operation leaves the program counter at its own address and
-       sets ``done``. A ring ``stop`` leaves ``done`` clear.
+       sets ``done``. A ring ``stop`` does not set ``done``.
    * - ``LOOP`` step or ``RESTART`` while writes are in flight
      - The later write accesses use the new address generator values.
    * - Words on a lane output and a core reset
