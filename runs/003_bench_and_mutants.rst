@@ -56,9 +56,14 @@ Survivors that remain
 - The ``core_reset`` term of the control clock gate's enable. It shows only
   when the tile is frozen at a reset shorter than about two cycles, and the
   interface requires at least three.
-- Slice 4's table write decode stuck on. It needs a refused write or a read
-  aimed at a slice-4 table address followed by a use of that entry, which no
-  case sends yet. A check in the ``ring`` run could catch it.
+- Slice 4's table write decode stuck on survived this draw. The ``ring`` run
+  now sends a WRITE and a READ to an ALU table word of slice 4 while a program
+  uses that entry, expects both refused, and checks the lane words before and
+  after. A second draw (``--only bench,mutants``, default seed) caught it: 29
+  of 30 over all modules and 19 of 20 in control logic, with the same bench
+  figures and 26.2 s of simulation for all twelve runs. The new check failed
+  as it should on a scratch copy that expected the wrong lane, and on a scratch
+  copy of the RTL with the mutant put in by hand.
 
 Coverage of all runs, from ``signoff run --only coverage``, is 100% of lines
 and 100% of branches.

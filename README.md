@@ -34,7 +34,7 @@ timing figure that crosses one is an estimate.
 | FFT-256 throughput | `fft256_cycles` at most 1,120 | 1,088 | 003 |
 | Read-to-write latency | at most 9 cycles | 7 | 003 |
 | Bench on the RTL | every run passes | 12 of 12 | 003 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 | 003 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | 003 |
 | Coverage | 90% of lines and branches | 100% and 100% | 003 |
 | Scan | about 16 chains, ring domain on its own | 16 chains: 15 of 647 or 648 flops, ring chain of 117 | 002b |
 | Static IR drop | at most 2% per rail | not measured yet | |
@@ -64,9 +64,10 @@ Open:
   and the SRAM timing rests on a typical-only view, so they are estimates.
 - The cell count is 36% above the planned 50,000, which the specification
   calls an estimate. The die grows with it at 46% utilization.
-- Three control-logic mutants survive (run 003): the freeze register's reset
-  value, the reset term of the control clock gate, and a slice-4 table write
-  decode. No case reaches them yet.
+- Two mutants survive (run 003): the freeze register's reset value, whose
+  only effect is one cycle of the status bit, and the reset term of the
+  control clock gate, which needs a reset shorter than the three cycles that
+  the interface requires. No test reaches them.
 - At placement the logic of slice 0 is not all in its band beside M0 and M1,
   because no region holds a slice in place (doc/images/placed.png).
 - The datapath's own estimate puts the EX5 path through three link pass hops
