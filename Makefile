@@ -46,9 +46,9 @@ coverage:
 ci:
 	bash scripts/ci.sh
 
-# Whole flow to GDS with the timing fix, the sign-off command and the
-# project's own checks, all on the fixed database
-signoff: fix
+# Whole flow to GDS with the timing fix, both ECO revisions, the sign-off
+# command and the project's own checks on the base and each revision
+signoff: fix eco-a eco-b
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
 # Routed layout picture from the final GDS

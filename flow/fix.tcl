@@ -107,9 +107,10 @@ global_connect
 
 # Write the patched database for the routing session
 # fix_route.tcl routes the nets listed in 7_fix_nets.txt in a session read
-# from this DEF and splices them into it.
+# from this DEF, and fix_save.tcl copies their wires into the patched .odb.
 write_guides $::env(FIX_RESULTS_DIR)/7_fix.guide
 write_def $::env(FIX_RESULTS_DIR)/7_fix_patched.def
+write_db $::env(FIX_RESULTS_DIR)/7_fix_patched.odb
 set nets [open $::env(FIX_RESULTS_DIR)/7_fix_nets.txt w]
 puts $nets [join [dict keys $changed] \n]
 close $nets

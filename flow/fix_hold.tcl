@@ -108,75 +108,207 @@ proc copy_guides {source target nets} {
   close $output
 }
 
-# Replace the patched DEF's vias and routed nets by the routed DEF's
-# The routed DEF lists the held nets without wires, so those are kept.
-proc splice_nets {patched routed target} {
-  set input [open $routed]
-  set section ""
-  set vias {}
-  set nets [dict create]
-  while {[gets $input line] >= 0} {
-    if {[regexp {^(VIAS|NETS) } $line match section]} {
-      if {$section eq "VIAS"} {
-        lappend vias $line
-      }
-      continue
-    }
-    if {[regexp {^END (VIAS|NETS)} $line]} {
-      if {$section eq "VIAS"} {
-        lappend vias $line
-      }
-      set section ""
-    } elseif {$section eq "VIAS"} {
-      lappend vias $line
-    } elseif {$section eq "NETS"} {
-      if {[regexp {^ +- (\S+)} $line match name]} {
-        dict set nets $name {}
-      }
-      dict append nets $name "$line\n"
-    }
+# Find a net by name in a database read from another format
+# A DEF keeps the escapes of a flat name but may write a hierarchical one
+# with other escapes, so names are compared without backslashes when the
+# exact name is not found.
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
   }
-  close $input
-  dict for {name entry} $nets {
-    if {![string match "*+ ROUTED*" $entry]} {
-      dict unset nets $name
+  if {![info exists ::fix_net_index($block)]} {
+    set index [dict create]
+    foreach other [$block getNets] {
+      dict set index [string map {\\ {}} [$other getName]] $other
     }
+    set ::fix_net_index($block) $index
   }
+  set key [string map {\\ {}} $name]
+  if {![dict exists $::fix_net_index($block) $key]} {
+    error "net $name not found in [$block getName]"
+  }
+  return [dict get $::fix_net_index($block) $key]
+}
 
-  set input [open $patched]
-  set output [open $target w]
-  set section ""
-  set skip 0
-  set spliced 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^(VIAS|NETS) } $line match section]} {
-      if {$section eq "VIAS"} {
-        puts $output [join $vias \n]
-        continue
-      }
-    } elseif {[regexp {^END (VIAS|NETS)} $line]} {
-      set section ""
-      if {[string match "END VIAS*" $line]} {
-        continue
-      }
-    } elseif {$section eq "VIAS"} {
-      continue
-    } elseif {$section eq "NETS" && [regexp {^ +- (\S+)} $line match name]} {
-      set skip [dict exists $nets $name]
-      if {$skip} {
-        puts -nonewline $output [dict get $nets $name]
-        incr spliced
-      }
-    }
-    if {$skip} {
-      if {[string match "*;" [string trimright $line]]} {
-        set skip 0
-      }
+# Wires as text
+# The routing session reads a DEF, which loses the module hierarchy and
+# renames nets, and a second database in one session corrupted the heap. So
+# the routed wires pass to the patched database as text: one line a net,
+# holding the name, the decoded opcodes with layers, vias and terminals by
+# name, and the raw encoding that the copy must reproduce.
+
+# List the rectangles of a wire from its encoding
+# The decoder's getRect takes references that Tcl cannot pass. A rectangle
+# is stored as opcode 14 with the first offset, then three operands
+# (opcode 11) with the other three.
+proc raw_rects {wire} {
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) != 14} {
       continue
     }
-    puts $output $line
+    if {$i + 3 >= $length} {
+      error "rectangle at $i of [[$wire getNet] getName] is cut short"
+    }
+    set rect [list [$wire getData $i]]
+    for {set j 1} {$j <= 3} {incr j} {
+      if {([$wire getOpcode [expr {$i + $j}]] & 0x1f) != 11} {
+        error "rectangle at $i of [[$wire getNet] getName] has no operand $j"
+      }
+      lappend rect [$wire getData [expr {$i + $j}]]
+    }
+    lappend rects $rect
   }
-  close $input
-  close $output
-  utl::info FLW 973 "Spliced [dict size $nets] routed nets, $spliced found"
+  return $rects
+}
+
+# Raw encoding of a wire: each opcode, with the data of points, operands and
+# rectangles, which do not depend on the database's object ids
+proc raw_wire {wire} {
+  set raw {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    set op [expr {[$wire getOpcode $i] & 0x1f}]
+    if {$op in {4 5 11 14}} {
+      lappend raw $op:[$wire getData $i]
+    } else {
+      lappend raw $op
+    }
+  }
+  return $raw
+}
+
+# Decode a net's wire into a list of operations
+# The decoder and encoder objects belong to Tcl, which frees them; freeing
+# them by hand as well corrupted the heap.
+proc wire_text {net} {
+  set wire [$net getWire]
+  set rects [raw_rects $wire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      0 {
+        lappend ops [list PATH [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      1 {
+        lappend ops [list JUNCTION [$decoder getJunctionValue] [$decoder getWireType]]
+      }
+      2 {
+        lappend ops [list SHORT [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      3 {
+        lappend ops [list VWIRE [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      4 {
+        lappend ops [list POINT {*}[$decoder getPoint] [$decoder getJunctionId]]
+      }
+      5 {
+        lappend ops [list POINT_EXT {*}[$decoder getPoint_ext] [$decoder getJunctionId]]
+      }
+      6 {
+        lappend ops [list VIA [[$decoder getVia] getName] [$decoder getJunctionId]]
+      }
+      7 {
+        lappend ops [list TECH_VIA [[$decoder getTechVia] getName] [$decoder getJunctionId]]
+      }
+      8 {
+        if {[llength $rects] == 0} {
+          error "rectangle of [$net getName] not found in its encoding"
+        }
+        lappend ops [list RECT {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      9 {
+        set iterm [$decoder getITerm]
+        lappend ops [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+      10 {
+        lappend ops [list BTERM [[$decoder getBTerm] getName]]
+      }
+      12 {
+        break
+      }
+      default {
+        error "wire opcode $op of [$net getName] cannot be copied"
+      }
+    }
+  }
+  if {[llength $rects] > 0} {
+    error "[llength $rects] rectangles of [$net getName] left over"
+  }
+  return [list [$net getName] $ops [raw_wire $wire]]
+}
+
+# Encode a list of operations as a net's new wire
+# Junction ids of the source map to the ids that the encoder returns.
+proc text_wire {block net ops} {
+  set tech [[ord::get_db] getTech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids [dict create]
+  foreach op $ops {
+    set args [lrange $op 1 end]
+    switch [lindex $op 0] {
+      PATH {
+        lassign $args layer type
+        $encoder newPath [$tech findLayer $layer] $type
+      }
+      JUNCTION {
+        lassign $args junction type
+        $encoder newPath [dict get $ids $junction] $type
+      }
+      SHORT {
+        lassign $args junction layer type
+        $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type
+      }
+      VWIRE {
+        lassign $args junction layer type
+        $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type
+      }
+      POINT {
+        lassign $args x y id
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      POINT_EXT {
+        lassign $args x y ext id
+        dict set ids $id [$encoder addPoint $x $y $ext]
+      }
+      VIA {
+        lassign $args name id
+        set via [$block findVia $name]
+        if {$via eq "NULL"} {
+          error "via $name not found"
+        }
+        dict set ids $id [$encoder addVia $via]
+      }
+      TECH_VIA {
+        lassign $args name id
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+          error "tech via $name not found"
+        }
+        dict set ids $id [$encoder addTechVia $via]
+      }
+      RECT {
+        $encoder addRect {*}$args
+      }
+      ITERM {
+        lassign $args inst mterm
+        set found [$block findInst $inst]
+        if {$found eq "NULL"} {
+          error "instance $inst not found"
+        }
+        $encoder addITerm [$found findITerm $mterm]
+      }
+      BTERM {
+        $encoder addBTerm [$block findBTerm [lindex $args 0]]
+      }
+    }
+  }
+  $encoder end
 }

@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 set file [open $::env(FIX_RESULTS_DIR)/7_fix_nets.txt]
 set changed [dict create]
 foreach name [split [string trim [read $file]] \n] {
-  dict set changed $name [$block findNet $name]
+  set net [find_net $block $name]
+  dict set changed [$net getName] $net
 }
 close $file
 
@@ -82,9 +83,15 @@ if {[llength $markers] > 0} {
   utl::warn FLW 974 "[llength $markers] markers left on changed nets"
 }
 
-# Splice the routed nets into the patched DEF
-# The router drops the wires of special nets, so the held nets keep the
-# wiring of the patched DEF, which fix_save.tcl reads into a fresh database.
-write_def $::env(FIX_RESULTS_DIR)/7_fix_routed.def
-splice_nets $::env(FIX_RESULTS_DIR)/7_fix_patched.def $::env(FIX_RESULTS_DIR)/7_fix_routed.def \
-  $::env(FIX_RESULTS_DIR)/7_fix_spliced.def
+# Save the routed wires for fix_save.tcl
+# fix_save.tcl encodes them again in the patched database, which keeps the
+# module hierarchy and the net names that a DEF loses.
+set file [open $::env(FIX_RESULTS_DIR)/7_fix_wires.txt w]
+dict for {name net} $changed {
+  if {[$net getWire] eq "NULL"} {
+    error "changed net $name has no wire after routing"
+  }
+  puts $file [wire_text $net]
+}
+close $file
+utl::info FLW 977 "[dict size $changed] routed wires written"

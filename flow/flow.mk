@@ -40,22 +40,23 @@ CTS_INPUTS     = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_taps.
 GRT_INPUTS     = flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_INPUTS   = flow/route.mk
 FINISH_INPUTS  = flow/finish.mk flow/final_post.tcl
-FIX_INPUTS     = flow/fix.tcl flow/fix_route.tcl flow/fix_hold.tcl flow/fix_save.tcl
+FIX_INPUTS     = flow/fix.mk flow/fix.tcl flow/fix_route.tcl flow/fix_hold.tcl flow/fix_save.tcl
 
 .PHONY: synth floorplan place cts grt route finish fix early check-floorplan flow-times FORCE
 FORCE:
 
 # Hash a stage's inputs
 # Usage: $(call flow_hash,STAGE,FILES,PREVIOUS_HASH,SETTINGS)
+# Each make writes its own temporary file and renames it, so that two makes
+# in one build folder do not see each other's half-written hash.
 define flow_hash
 	@mkdir -p $(FLOW_BUILD)
-	@cd $(FLOW_PROJECT) && sha256sum $(2) > $(FLOW_BUILD)/$(1).hash.new
-	@cat /dev/null $(3) >> $(FLOW_BUILD)/$(1).hash.new
-	@echo '$(4)' >> $(FLOW_BUILD)/$(1).hash.new
-	@if cmp -s $(FLOW_BUILD)/$(1).hash.new $(FLOW_BUILD)/$(1).hash; then \
-	  rm $(FLOW_BUILD)/$(1).hash.new; \
+	@new=$(FLOW_BUILD)/$(1).hash.new.$$$$$$$$; \
+	{ cd $(FLOW_PROJECT) && sha256sum $(2) && cat /dev/null $(3) && echo '$(4)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $(FLOW_BUILD)/$(1).hash; then \
+	  rm $$new; \
 	else \
-	  mv $(FLOW_BUILD)/$(1).hash.new $(FLOW_BUILD)/$(1).hash; echo "$(1): inputs changed"; \
+	  mv $$new $(FLOW_BUILD)/$(1).hash; echo "$(1): inputs changed"; \
 	fi
 endef
 
@@ -149,35 +150,11 @@ $(FLOW_BUILD)/finish.done: $(FLOW_BUILD)/finish.hash $(FLOW_BUILD)/route.done
 	touch $@
 
 # Timing fix on the routed database, with its own final report and GDS
-# The fix repairs on the extracted wires and routes only the changed nets
-# again, in a session of its own in which every other routed net is held as
-# special wiring. Markers that remain after the router's third pass lie
-# against held wires. A second round with those nets released stopped on
-# DRT-0218 (guide not connected) for the changed nets, so one round is run.
-export FIX_ROUTE_END_ITERATION = 3
-export FIX_ROUTE_ROUNDS        = 1
-export FIX_SLEW_MARGIN         = 10
-
-# fix.tcl repairs and legalizes. When no cell changed, it leaves a marker,
-# and the routed stage's final files become the variant's. Otherwise
-# fix_route.tcl routes the changed nets, fix_save.tcl reads the spliced DEF
-# into the fill stage, and the final report and GDS are made again.
-FIX_RESULTS = $(FLOW_BUILD)/results/asap7/alu_tile/fixed
+# flow/fix.mk holds the fix stage's settings and recipe, which the ECO
+# revisions use too.
+include $(FLOW_PROJECT)/flow/fix.mk
 $(FLOW_BUILD)/fix.done: $(FLOW_BUILD)/fix.hash $(FLOW_BUILD)/finish.done
-	rm -rf $(FIX_RESULTS)
-	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix.tcl RUN_LOG_NAME_STEM=7_fix FIX_RESULTS_DIR=$(FIX_RESULTS) run
-	if [ -f $(FIX_RESULTS)/unchanged ]; then \
-	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef \
-	    $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(FIX_RESULTS)/; \
-	else \
-	  $(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_route.tcl RUN_LOG_NAME_STEM=7_fix_route \
-	    FIX_RESULTS_DIR=$(FIX_RESULTS) run && \
-	  $(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_save.tcl RUN_LOG_NAME_STEM=7_fix_save \
-	    FIX_RESULTS_DIR=$(FIX_RESULTS) run && \
-	  cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc && \
-	  $(FLOW_ORFS) FLOW_VARIANT=fixed do-6_report && \
-	  $(FLOW_ORFS) FLOW_VARIANT=fixed do-gds; \
-	fi
+	$(call fix_stage,base,fixed)
 	touch $@
 
 synth: $(FLOW_BUILD)/synth.done

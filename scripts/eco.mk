@@ -5,7 +5,8 @@ ECO_A_SOURCE  := build/eco_a/src
 ECO_B_PATCHES := eco/eco_b/rtl.patch eco/eco_b/model.patch eco/eco_b/cases.patch eco/eco_b/tb.patch eco/eco_b/doc.patch
 ECO_B_SOURCE  := build/eco_b/src
 
-.PHONY: eco-a-source eco-a-model eco-a-bench eco-a-synth eco-a-patch eco-a eco-b-source eco-b-model eco-b-bench
+.PHONY: eco-a-source eco-a-model eco-a-bench eco-a-synth eco-a-patch eco-a eco-b-source eco-b-model eco-b-bench \
+        eco-b-synth eco-b-patch eco-b
 
 # Copy the checked-out tree to folder $(1) and apply the patches $(2) in order
 # A patch that does not apply exactly stops the target.
@@ -48,23 +49,47 @@ eco-a-patch:
 	  VERILOG_FILES="$(FLOW_PROJECT)/eco/eco_a/round_sticky.sv $(FLOW_PROJECT)/eco/eco_a/round_carry.sv" \
 	  do-yosys-canonicalize do-yosys
 
-# Patch the routed base database, route the touched nets, then report and
-# stream revision A
-# eco_a.tcl edits and legalizes the parent and writes the patched DEF. The
-# fix stage's routing session then routes only the touched nets.
-ECO_A_PARENT  ?= 6_final
-ECO_A_RESULTS := $(FLOW_BUILD)/results/asap7/alu_tile/eco_a
-eco-a: finish eco-a-synth eco-a-patch
-	rm -f $(ECO_A_RESULTS)/6_* $(ECO_A_RESULTS)/7_fix*
-	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_a.tcl RUN_LOG_NAME_STEM=8_eco_a \
-	  ECO_PARENT=$(ECO_A_PARENT) ECO_PATCH=$(ECO_A_PATCH) FIX_RESULTS_DIR=$(ECO_A_RESULTS) run
-	$(FLOW_ORFS) FLOW_VARIANT=eco_a RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_route.tcl RUN_LOG_NAME_STEM=8_eco_a_route \
-	  FIX_RESULTS_DIR=$(ECO_A_RESULTS) run
-	$(FLOW_ORFS) FLOW_VARIANT=eco_a RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_save.tcl RUN_LOG_NAME_STEM=8_eco_a_save \
-	  FIX_RESULTS_DIR=$(ECO_A_RESULTS) run
-	cp $(ECO_A_RESULTS)/6_1_fill.sdc $(ECO_A_RESULTS)/6_final.sdc
-	$(FLOW_ORFS) FLOW_VARIANT=eco_a do-6_report
-	$(FLOW_ORFS) FLOW_VARIANT=eco_a do-gds
+# Run an ECO script on a routed parent and route the touched nets
+# $(1) script, $(2) parent variant, $(3) patch netlist, $(4) result variant.
+# The script edits and legalizes the parent's 6_final database and writes the
+# patched database; the fix stage's routing session then routes only the
+# touched nets, and the variant gets its final report and GDS.
+define eco_stage
+	rm -rf $(ALU_RESULTS)/$(4)
+	$(FLOW_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(FLOW_PROJECT)/flow/$(1) RUN_LOG_NAME_STEM=8_$(4) \
+	  ECO_PARENT=6_final ECO_PATCH=$(3) FIX_RESULTS_DIR=$(ALU_RESULTS)/$(4) run
+	$(FLOW_ORFS) FLOW_VARIANT=$(4) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_route.tcl RUN_LOG_NAME_STEM=8_route \
+	  FIX_RESULTS_DIR=$(ALU_RESULTS)/$(4) run
+	$(FLOW_ORFS) FLOW_VARIANT=$(4) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_save.tcl RUN_LOG_NAME_STEM=8_save \
+	  FIX_RESULTS_DIR=$(ALU_RESULTS)/$(4) run
+	cp $(ALU_RESULTS)/$(4)/6_1_fill.sdc $(ALU_RESULTS)/$(4)/6_final.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=$(4) do-6_report
+	$(FLOW_ORFS) FLOW_VARIANT=$(4) do-gds
+endef
+
+# Revision A: ECO A on the fixed base, then the fix stage on extracted wires
+# The result is variant eco_a, beside revision A's synthesized netlist.
+ECO_A_INPUTS = flow/eco_a.tcl flow/eco_lib.tcl eco/eco_a/round_carry.sv eco/eco_a/round_sticky.sv
+$(FLOW_BUILD)/eco_a.hash: $(FLOW_BUILD)/fix.hash FORCE
+	$(call flow_hash,eco_a,$(ECO_A_INPUTS) scripts/eco.mk,$<)
+
+$(FLOW_BUILD)/eco_a.done: $(FLOW_BUILD)/eco_a.hash $(FLOW_BUILD)/fix.done
+	$(FLOW_YOSYS) FLOW_VARIANT=eco_a_patch DESIGN_NAME=round_carry \
+	  VERILOG_FILES="$(FLOW_PROJECT)/eco/eco_a/round_sticky.sv $(FLOW_PROJECT)/eco/eco_a/round_carry.sv" \
+	  do-yosys-canonicalize do-yosys
+	$(call eco_stage,eco_a.tcl,fixed,$(ECO_A_PATCH),eco_a_routed)
+	$(call fix_stage,eco_a_routed,eco_a)
+	touch $@
+
+# Revision A's netlist from its RTL, for the equivalence check
+$(FLOW_BUILD)/eco_a_synth.hash: $(FLOW_BUILD)/yosys.hash FORCE
+	$(call flow_hash,eco_a_synth,$(ECO_A_PATCHES),$<)
+
+$(FLOW_BUILD)/eco_a_synth.done: $(FLOW_BUILD)/eco_a_synth.hash
+	$(MAKE) eco-a-synth
+	touch $@
+
+eco-a: $(FLOW_BUILD)/eco_a.done $(FLOW_BUILD)/eco_a_synth.done
 
 # Copy the checked-out tree and apply the ECO A patches, then the ECO B patches
 # Revision B carries both changes, so the ECO B patches are diffs against the
@@ -79,3 +104,38 @@ eco-b-model: eco-b-source
 # Testbench on the patched RTL
 eco-b-bench: eco-b-source
 	cd $(ECO_B_SOURCE) && signoff run signoff/alu_tile_eco_b.toml -j $(THREADS) --only lock,design,bench --out $(CURDIR)/build/eco_b/bench
+
+# Synthesize revision B for its equivalence check
+eco-b-synth: eco-b-source
+	$(FLOW_YOSYS) FLOW_VARIANT=eco_b VERILOG_FILES="$$($(FLOW_PYTHON) flow/design_files.py $(CURDIR)/$(ECO_B_SOURCE))" \
+	  do-yosys-canonicalize do-yosys
+
+# Revision B: ECO B on revision A, then the fix stage on extracted wires
+ECO_B_INPUTS = flow/eco_b.tcl flow/eco_lib.tcl eco/eco_b/saturation_flags.sv
+$(FLOW_BUILD)/eco_b.hash: $(FLOW_BUILD)/eco_a.hash FORCE
+	$(call flow_hash,eco_b,$(ECO_B_INPUTS) scripts/eco.mk,$<)
+
+$(FLOW_BUILD)/eco_b.done: $(FLOW_BUILD)/eco_b.hash $(FLOW_BUILD)/eco_a.done
+	$(MAKE) eco-b-patch
+	$(call eco_stage,eco_b.tcl,eco_a,$(ECO_B_PATCH),eco_b_routed)
+	$(call fix_stage,eco_b_routed,eco_b)
+	touch $@
+
+# Revision B's netlist from its RTL, for the equivalence check
+$(FLOW_BUILD)/eco_b_synth.hash: $(FLOW_BUILD)/yosys.hash FORCE
+	$(call flow_hash,eco_b_synth,$(ECO_A_PATCHES) $(ECO_B_PATCHES),$<)
+
+$(FLOW_BUILD)/eco_b_synth.done: $(FLOW_BUILD)/eco_b_synth.hash
+	$(MAKE) eco-b-synth
+	touch $@
+
+eco-b: $(FLOW_BUILD)/eco_b.done $(FLOW_BUILD)/eco_b_synth.done
+
+# Synthesize the saturation flags and their read alone
+# The ECO copies these cells into revision A. Its ports are nets that
+# revision A has, so no cone is cut out of revision B's netlist.
+ECO_B_PATCH := $(FLOW_BUILD)/results/asap7/alu_tile/eco_b_patch/1_2_yosys.v
+eco-b-patch:
+	$(FLOW_YOSYS) FLOW_VARIANT=eco_b_patch DESIGN_NAME=saturation_flags \
+	  VERILOG_FILES="$(FLOW_PROJECT)/eco/eco_b/saturation_flags.sv" \
+	  do-yosys-canonicalize do-yosys

@@ -20,10 +20,11 @@ own_check() {
     shift
     echo "signoff.sh: own check $name: $*"
     local start=$SECONDS
-    "$@" > "build/signoff-own/$name.log" 2>&1
+    local log="build/signoff-own/${name//:/_}.log"
+    "$@" > "$log" 2>&1
     local status=$?
-    echo "signoff.sh: own check $name took $((SECONDS - start)) s, exit $status, log build/signoff-own/$name.log"
-    tail -n 3 "build/signoff-own/$name.log"
+    echo "signoff.sh: own check $name took $((SECONDS - start)) s, exit $status, log $log"
+    tail -n 3 "$log"
     if [ "$status" -eq 0 ]; then
         passed+=("$name")
     elif [ -n "$(pending_key "$name")" ]; then
@@ -33,28 +34,57 @@ own_check() {
     fi
 }
 
-# Run the sign-off command on the built database
+# Run the sign-off command on one revision
+# Usage: signoff_revision LABEL FOLDER CONFIG; the verdict goes to verdicts.
 # SIGNOFF_ARGS may add --record, which renews runs/signoff.csv.
-echo "signoff.sh: signoff run signoff/alu_tile.toml -j $threads ${SIGNOFF_ARGS:-}"
-signoff run signoff/alu_tile.toml -j "$threads" ${SIGNOFF_ARGS:-}
-signoff_status=$?
-verdict=$(python3 -c "import json; print(json.load(open('build/signoff/alu_tile/report.json'))['verdict'])" 2>/dev/null || echo MISSING)
-echo "signoff.sh: signoff exit $signoff_status, verdict $verdict"
+declare -A verdicts
+signoff_revision() {
+    local label="$1" folder="$2" config="$3"
+    local name
+    name=$(basename "$config" .toml)
+    echo "signoff.sh: $label: signoff run $config -j $threads ${SIGNOFF_ARGS:-} (in $folder)"
+    (cd "$folder" && signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-})
+    local status=$?
+    verdicts[$label]=$(python3 -c "import json; print(json.load(open('$folder/build/signoff/$name/report.json'))['verdict'])" 2>/dev/null || echo MISSING)
+    echo "signoff.sh: $label: signoff exit $status, verdict ${verdicts[$label]}"
+}
 
-# Run the project's own checks on the fixed database
-fixed="$PWD/build/flow/results/asap7/alu_tile/fixed/6_final.odb"
-own_check fourstate make -s fourstate
-own_check scan-shift make -s scan-shift ODB="$fixed"
-own_check check-layout make -s check-layout LAYOUT_DATABASE="$fixed"
-own_check clock-report-slow make -s clock-report CORNER=slow LAYOUT_DATABASE="$fixed"
-own_check clock-report-fast make -s clock-report CORNER=fast LAYOUT_DATABASE="$fixed"
-own_check ex5-reserve make -s ex5-reserve LAYOUT_DATABASE="$fixed"
+# Run the project's own checks on one revision's database
+own_checks() {
+    local label="$1" database="$2"
+    own_check "$label:scan-shift" make -s scan-shift ODB="$database"
+    own_check "$label:check-layout" make -s check-layout LAYOUT_DATABASE="$database"
+    own_check "$label:clock-report-slow" make -s clock-report CORNER=slow LAYOUT_DATABASE="$database"
+    own_check "$label:clock-report-fast" make -s clock-report CORNER=fast LAYOUT_DATABASE="$database"
+}
+
+results="$PWD/build/flow/results/asap7/alu_tile"
+
+# Base: the fixed database
+signoff_revision base . signoff/alu_tile.toml
+own_check base:fourstate make -s fourstate
+own_checks base "$results/fixed/6_final.odb"
+own_check base:ex5-reserve make -s ex5-reserve LAYOUT_DATABASE="$results/fixed/6_final.odb"
+
+# Revisions A and B, each from its patched copy of the tree
+for revision in a b; do
+    make -s "eco-$revision-source" > "build/signoff-own/eco-$revision-source.log" 2>&1 ||
+        { echo "signoff.sh: eco-$revision-source failed"; failed+=("eco_$revision:source"); continue; }
+    signoff_revision "eco_$revision" "build/eco_$revision/src" "signoff/alu_tile_eco_$revision.toml"
+    own_check "eco_$revision:fourstate" make -s -C "build/eco_$revision/src" fourstate
+    own_checks "eco_$revision" "$results/eco_$revision/6_final.odb"
+done
 
 echo "signoff.sh: own checks passed: ${passed[*]:-none}"
 echo "signoff.sh: own checks open in signoff/pending: ${open[*]:-none}"
 echo "signoff.sh: own checks failed: ${failed[*]:-none}"
-echo "signoff.sh: signoff verdict $verdict"
-if [ "$verdict" != "PASS" ] && [ "$verdict" != "OPEN" ]; then
-    exit 1
-fi
-[ "${#failed[@]}" -eq 0 ]
+status=0
+for label in base eco_a eco_b; do
+    verdict="${verdicts[$label]:-MISSING}"
+    echo "signoff.sh: $label: signoff verdict $verdict"
+    if [ "$verdict" != "PASS" ] && [ "$verdict" != "OPEN" ]; then
+        status=1
+    fi
+done
+[ "${#failed[@]}" -eq 0 ] || status=1
+exit $status

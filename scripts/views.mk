@@ -1,8 +1,10 @@
 # Hand-off views of the routed tile
 
-VIEWS_BUILD     = $(FLOW_PROJECT)/build/views
+# VIEWS_REVISION names the revision: fixed (the base), eco_a or eco_b
+VIEWS_REVISION ?= fixed
+VIEWS_BUILD     = $(FLOW_PROJECT)/build/views/$(VIEWS_REVISION)
 VIEWS_WORK      = $(VIEWS_BUILD)/work
-VIEWS_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_DATABASE ?= $(FLOW_BUILD)/results/asap7/alu_tile/$(VIEWS_REVISION)/6_final.odb
 VIEWS_ODB       = $(abspath $(VIEWS_DATABASE))
 VIEWS_GDS       = $(basename $(VIEWS_ODB)).gds
 VIEWS_FLOW_SPEF = $(basename $(VIEWS_ODB)).spef
@@ -15,7 +17,7 @@ views_step = $(FLOW_MAKE) WORK_HOME=$(VIEWS_WORK) RUN_SCRIPT=$(FLOW_PROJECT)/flo
              RUN_LOG_NAME_STEM=views_$(2) VIEWS_STEP=$(1) VIEWS_DATABASE=$(VIEWS_ODB) \
              VIEWS_DIR=$(VIEWS_BUILD) $(3) run
 
-.PHONY: views
+.PHONY: views views-all
 
 # GDS, SPEF, abstract, netlist, constraints by mode and models by corner
 # The old views are removed first, so that a failed step cannot leave one
@@ -58,3 +60,9 @@ views:
 	done; \
 	echo "views: $$(( $$(date +%s) - $$(cat $(VIEWS_WORK)/start) )) s in all"; \
 	exit $$missing
+
+# Views of the base and of both revisions, each into build/views/REVISION
+views-all:
+	@for revision in fixed eco_a eco_b; do \
+	  $(MAKE) --no-print-directory views VIEWS_REVISION=$$revision || exit 1; \
+	done

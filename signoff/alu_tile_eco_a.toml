@@ -14,10 +14,10 @@ synth = "$results/eco_a/1_2_yosys.v"
 odb = "$results/eco_a/6_final.odb"
 gds = "$results/eco_a/6_final.gds"
 
-# The ECO script edits the routed base database. Macro placement, pins and the
+# The ECO script edits the fixed base database. Macro placement, pins and the
 # clock tree stay as they are, and rounding half to even adds no flop.
 [frozen]
-start = "$results/base/6_final.odb"
+start = "$results/fixed/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "ECO A changes only the narrowing logic of the five ALUs"
 

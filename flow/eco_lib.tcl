@@ -1,0 +1,277 @@
+# Procedures shared by the ECO scripts
+#
+# An ECO reads a synthesized patch netlist, copies its cells into the routed
+# parent database with each port on a net of the parent, places the new cells
+# beside their pins, legalizes them with every other cell locked, counts the
+# cells added and moved, and writes what fix_route.tcl and fix_save.tcl need
+# to route only the touched nets.
+
+# Read the cells of each module of a patch netlist
+# Returns a dict from module name to a list of {master name connections}.
+# Only cells can be copied, so an assignment or a constant stops the ECO.
+proc eco_read_patch {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {[string first assign $text] >= 0 || [string first ' $text] >= 0} {
+    utl::error FLW 989 "$path has assignments or constants, only cells can be copied"
+  }
+  set modules [dict create]
+  foreach source [lrange [split [string map {endmodule \x01} $text] \x01] 0 end-1] {
+    regexp {module\s+(\S+)\s*\(} $source match module
+    set body [string range $source [string first ";" $source] end]
+    set cells {}
+    foreach {match master name pins} [regexp -all -inline {\n\s+(\S+)\s+(\S+)\s+\(([^;]*)\);} $body] {
+      set connections {}
+      foreach {match pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+        lappend connections $pin [string trim $net]
+      }
+      lappend cells [list $master [string trimleft $name \\] $connections]
+    }
+    dict set modules $module $cells
+  }
+  return $modules
+}
+
+# Name a module's net in its parent
+# Ports map to the parent's nets bit by bit, other nets get the prefix, with
+# every character that is no letter, digit or underscore made an underscore.
+proc eco_outer_net {net prefix ports} {
+  set net [string trimleft $net \\]
+  if {[dict exists $ports $net]} {
+    return [dict get $ports $net]
+  }
+  if {[regexp {^([^\[]+)(\[\d+\])$} $net match base index] && [dict exists $ports $base]} {
+    return [dict get $ports $base]$index
+  }
+  return $prefix[string trim [regsub -all {[^A-Za-z0-9_]} $net _] _]
+}
+
+# List a module's cells with its submodules flattened in
+proc eco_flat_cells {modules module prefix ports} {
+  set cells {}
+  foreach cell [dict get $modules $module] {
+    lassign $cell master name connections
+    set outer {}
+    foreach {pin net} $connections {
+      lappend outer $pin [eco_outer_net $net $prefix $ports]
+    }
+    if {[dict exists $modules $master]} {
+      set inner [string trim [regsub -all {[^A-Za-z0-9_]} $name _] _]
+      lappend cells {*}[eco_flat_cells $modules $master $prefix${inner}_ $outer]
+    } else {
+      if {[[ord::get_db] findMaster $master] eq "NULL"} {
+        utl::error FLW 990 "Cell $master of the patch not found"
+      }
+      lappend cells [list $master $name $outer]
+    }
+  }
+  return $cells
+}
+
+# Find a net of the parent by name
+proc eco_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 982 "Net $name not found"
+  }
+  return $net
+}
+
+# Find an instance of the parent by name
+proc eco_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 991 "Instance $name not found"
+  }
+  return $inst
+}
+
+# Find the net on a pin of an instance of the parent
+proc eco_pin_net {block inst_name pin} {
+  set iterm [[eco_inst $block $inst_name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 992 "Pin $inst_name/$pin has no net"
+  }
+  return [$iterm getNet]
+}
+
+# Note every cell's master and place
+proc eco_snapshot {block} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $before
+}
+
+# Create patch cells and the nets between them
+# ports maps a patch net to a parent dbNet; a patch net that is missing gets
+# a new net named prefix and its name. names maps a cell's patch name to its
+# instance name, and other cells are named prefix and their name.
+proc eco_create_cells {block cells prefix ports {names {}}} {
+  set db [ord::get_db]
+  set insts {}
+  foreach cell $cells {
+    lassign $cell master name connections
+    if {[dict exists $names $name]} {
+      set inst_name [dict get $names $name]
+    } else {
+      set inst_name $prefix[string trim [regsub -all {[^A-Za-z0-9_]} $name _] _]
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 993 "Instance $inst_name could not be created"
+    }
+    foreach {pin port} $connections {
+      if {![dict exists $ports $port]} {
+        set net [odb::dbNet_create $block $prefix$port]
+        if {$net eq "NULL"} {
+          utl::error FLW 995 "Net $prefix$port could not be created"
+        }
+        dict set ports $port $net
+      }
+      [$inst findITerm $pin] connect [dict get $ports $port]
+    }
+    lappend insts $inst
+  }
+  return [list $insts $ports]
+}
+
+# Place each unplaced cell at the centre of its placed neighbours' pins
+# Cells without a placed neighbour take the centre of the others in a later
+# pass.
+proc eco_place_centroid {cells {passes 4}} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $cells {
+      if {[$inst isPlaced]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [$neighbour isPlaced]} {
+            set box [$neighbour getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+          }
+        }
+      }
+      if {[llength $xs] > 0} {
+        set master [$inst getMaster]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  foreach inst $cells {
+    if {![$inst isPlaced]} {
+      utl::error FLW 994 "[$inst getName] has no placed neighbour"
+    }
+  }
+}
+
+# Legalize only the cells that are new or changed since a snapshot
+# Unchanged cells are locked, so that their routed wires stay valid.
+proc eco_legalize {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Count added and moved cells, and collect the nets to route again
+# A moved cell is one of the parent's whose place or master changed. A swap
+# to another Vt keeps the cell's pins and place, so its wires stay. Returns
+# {added moved nets}, nets being a dict of name to dbNet.
+proc eco_count {block before} {
+  set added 0
+  set moved 0
+  set nets [dict create]
+  set footprint {_ASAP7_75t_(L|R|SL)$}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne $now} {
+      incr moved
+      set was [dict get $before $name]
+      if {[regsub $footprint [lindex $was 0] {}] eq [regsub $footprint [lindex $now 0] {}]
+          && [lrange $was 1 2] eq [lrange $now 1 2]} {
+        continue
+      }
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [list $added $moved $nets]
+}
+
+# Worst setup and hold slack at the output pins of some cells
+proc eco_slack {cells} {
+  set setup 1e30
+  set hold 1e30
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      }
+    }
+  }
+  utl::info FLW 987 "Patch slack: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  return [list $setup $hold]
+}
+
+# Write what the routing session needs
+# The touched nets lose their wires and are routed globally again; the rows
+# are filled and the supplies connected. fix_route.tcl routes the listed nets
+# in a session read from the DEF, and fix_save.tcl copies their wires into
+# the written database.
+proc eco_write {touched results} {
+  file mkdir $results
+  write_sdc -no_timestamp $results/6_1_fill.sdc
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 988 "[dict size $touched] nets to route again"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_guides $results/7_fix.guide
+  write_def $results/7_fix_patched.def
+  write_db $results/7_fix_patched.odb
+  set file [open $results/7_fix_nets.txt w]
+  puts $file [join [dict keys $touched] \n]
+  close $file
+}
