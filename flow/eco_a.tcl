@@ -6,6 +6,13 @@ load_design $::env(ECO_PARENT).odb $::env(ECO_PARENT).sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Spend the write-back reserve
+# The flow's own mode holds 100 ps more setup uncertainty at the ALU result
+# registers for this change (flow/alu_tile.sdc). Revision A carries the
+# change, so from here on those registers are timed like every other, here,
+# in the SDC written for the revision, and in the fix stages after it.
+set_clock_uncertainty -setup 30 [get_pins -hierarchical */u_pack/result*/CLK]
+
 # Time with the extracted wires of each corner
 # A parent without SPEF, such as the global route database, is timed on its
 # global routes instead.

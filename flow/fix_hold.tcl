@@ -230,6 +230,11 @@ proc wire_text {net} {
       10 {
         lappend ops [list BTERM [[$decoder getBTerm] getName]]
       }
+      11 {
+        # The non-default rule of the path just begun, such as a clock net's
+        set rule [$decoder getRule]
+        lappend ops [list RULE [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
+      }
       12 {
         break
       }
@@ -251,16 +256,44 @@ proc text_wire {block net ops} {
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   set ids [dict create]
-  foreach op $ops {
+  set count [llength $ops]
+  for {set i 0} {$i < $count} {incr i} {
+    set op [lindex $ops $i]
     set args [lrange $op 1 end]
+    # A path with a non-default rule is followed by its RULE operation
+    set rule ""
+    set next [lindex $ops [expr {$i + 1}]]
+    if {[lindex $op 0] in {PATH JUNCTION} && [lindex $next 0] eq "RULE"} {
+      lassign [lrange $next 1 end] ndr_name rule_layer
+      set ndr [$block findNonDefaultRule $ndr_name]
+      if {$ndr eq "NULL"} {
+        error "non-default rule $ndr_name not found"
+      }
+      set rule [$ndr getLayerRule [$tech findLayer $rule_layer]]
+      if {$rule eq "NULL"} {
+        error "non-default rule $ndr_name has no rule on $rule_layer"
+      }
+      incr i
+    }
     switch [lindex $op 0] {
       PATH {
         lassign $args layer type
-        $encoder newPath [$tech findLayer $layer] $type
+        if {$rule ne ""} {
+          $encoder newPath [$tech findLayer $layer] $type $rule
+        } else {
+          $encoder newPath [$tech findLayer $layer] $type
+        }
       }
       JUNCTION {
         lassign $args junction type
-        $encoder newPath [dict get $ids $junction] $type
+        if {$rule ne ""} {
+          $encoder newPath [dict get $ids $junction] $type $rule
+        } else {
+          $encoder newPath [dict get $ids $junction] $type
+        }
+      }
+      RULE {
+        error "rule operation without its path"
       }
       SHORT {
         lassign $args junction layer type

@@ -5,6 +5,13 @@
 # DEF, so it wrote the wires of the changed nets as text (7_fix_wires.txt),
 # and they are encoded here again, opcode by opcode, and compared with the
 # routed encoding entry by entry.
+#
+# The router does not check end-of-line and corner rules against the held
+# nets' special wires: run 011's fixed database had four such markers that
+# the routing session had not reported. So the router's own check runs here,
+# with every net an ordinary one, in tiles around the routed nets. A marker
+# on a routed net puts the other nets of the marker in 7_fix_release.txt and
+# asks for another round (7_fix_again) instead of writing the database.
 
 source $::env(FLOW_DIR)/fix_hold.tcl
 
@@ -15,6 +22,9 @@ set file [open $::env(FIX_RESULTS_DIR)/7_fix_wires.txt]
 set lines [split [string trim [read $file]] \n]
 close $file
 set copied 0
+set routed [dict create]
+set tiles [dict create]
+set tile 20000
 foreach line $lines {
   lassign $line name ops raw
   set net [find_net $block $name]
@@ -27,9 +37,87 @@ foreach line $lines {
     error "wire of $name differs from the routed one after encoding"
   }
   incr copied
+  dict set routed [string map {\\ {}} [$net getName]] 1
+
+  # Note the tiles that the net's points reach
+  set xs {}
+  set ys {}
+  foreach op $ops {
+    if {[lindex $op 0] in {POINT POINT_EXT}} {
+      lappend xs [lindex $op 1]
+      lappend ys [lindex $op 2]
+    }
+  }
+  if {[llength $xs] > 0} {
+    set x1 [expr {([tcl::mathfunc::min {*}$xs] - 1000) / $tile}]
+    set x2 [expr {([tcl::mathfunc::max {*}$xs] + 1000) / $tile}]
+    set y1 [expr {([tcl::mathfunc::min {*}$ys] - 1000) / $tile}]
+    set y2 [expr {([tcl::mathfunc::max {*}$ys] + 1000) / $tile}]
+    for {set x $x1} {$x <= $x2} {incr x} {
+      for {set y $y1} {$y <= $y2} {incr y} {
+        dict set tiles "$x $y" 1
+      }
+    }
+  }
 }
 if {$copied == 0} {
   error "no routed wire in $::env(FIX_RESULTS_DIR)/7_fix_wires.txt"
 }
 utl::info FLW 975 "Encoded and compared the wires of $copied routed nets"
+
+# Check the tiles with the router's own rules
+set report $::env(FIX_RESULTS_DIR)/7_fix_check.rpt
+set markers 0
+set others 0
+set release [dict create]
+set start [clock seconds]
+foreach key [dict keys $tiles] {
+  lassign $key x y
+  set box [list [expr {$x * $tile - 500}] [expr {$y * $tile - 500}] \
+    [expr {($x + 1) * $tile + 500}] [expr {($y + 1) * $tile + 500}]]
+  drt::check_drc -box $box -output_file $report
+  if {![file exists $report]} {
+    error "the router's check wrote no report for tile $box"
+  }
+  set file [open $report]
+  foreach entry [split [read $file] "\n"] {
+    if {![regexp {srcs:(.*)} $entry match sources]} {
+      continue
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend names [string map {\\ {}} $name]
+    }
+    set touches 0
+    foreach name $names {
+      if {[dict exists $routed $name]} {
+        set touches 1
+      }
+    }
+    if {!$touches} {
+      incr others
+      continue
+    }
+    incr markers
+    utl::warn FLW 978 "Marker on a routed net: [string trim $entry]"
+    foreach name $names {
+      if {![dict exists $routed $name]} {
+        dict set release $name 1
+      }
+    }
+  }
+  close $file
+}
+utl::info FLW 979 "Router's check of [dict size $tiles] tiles of 20 um in\
+  [expr {[clock seconds] - $start}] s: $markers markers on routed nets, $others elsewhere"
+if {$markers > 0} {
+  if {[dict size $release] == 0} {
+    error "$markers markers lie between routed nets only"
+  }
+  set file [open $::env(FIX_RESULTS_DIR)/7_fix_release.txt a]
+  puts $file [join [dict keys $release] \n]
+  close $file
+  close [open $::env(FIX_RESULTS_DIR)/7_fix_again w]
+  exit
+}
 write_db $::env(FIX_RESULTS_DIR)/6_1_fill.odb

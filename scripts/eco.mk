@@ -49,6 +49,13 @@ eco-a-patch:
 	  VERILOG_FILES="$(FLOW_PROJECT)/eco/eco_a/round_sticky.sv $(FLOW_PROJECT)/eco/eco_a/round_carry.sv" \
 	  do-yosys-canonicalize do-yosys
 
+# Router passes for an ECO's touched nets
+# ECO A's 200 touched nets left 11 M2 shorts against held nets after ten
+# passes on run 011's fixed database, where the fix stage's dozen nets leave
+# none after three. The rounds of the fix stage (flow/fix.mk) then route the
+# held nets of each marker again.
+ECO_ROUTE_END_ITERATION = 10
+
 # Run an ECO script on a routed parent and route the touched nets
 # $(1) script, $(2) parent variant, $(3) patch netlist, $(4) result variant.
 # The script edits and legalizes the parent's 6_final database and writes the
@@ -58,10 +65,7 @@ define eco_stage
 	rm -rf $(ALU_RESULTS)/$(4)
 	$(FLOW_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(FLOW_PROJECT)/flow/$(1) RUN_LOG_NAME_STEM=8_$(4) \
 	  ECO_PARENT=6_final ECO_PATCH=$(3) FIX_RESULTS_DIR=$(ALU_RESULTS)/$(4) run
-	$(FLOW_ORFS) FLOW_VARIANT=$(4) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_route.tcl RUN_LOG_NAME_STEM=8_route \
-	  FIX_RESULTS_DIR=$(ALU_RESULTS)/$(4) run
-	$(FLOW_ORFS) FLOW_VARIANT=$(4) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_save.tcl RUN_LOG_NAME_STEM=8_save \
-	  FIX_RESULTS_DIR=$(ALU_RESULTS)/$(4) run
+	$(call route_rounds,$(4),8_eco,FIX_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION))
 	cp $(ALU_RESULTS)/$(4)/6_1_fill.sdc $(ALU_RESULTS)/$(4)/6_final.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=$(4) do-6_report
 	$(FLOW_ORFS) FLOW_VARIANT=$(4) do-gds

@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads="${THREADS:-8}"
+# Three sign-off runs go side by side, so each gets a third of the threads
+threads="${THREADS:-5}"
 mkdir -p build/signoff-own
 passed=()
 failed=()
@@ -34,19 +35,28 @@ own_check() {
     fi
 }
 
-# Run the sign-off command on one revision
-# Usage: signoff_revision LABEL FOLDER CONFIG; the verdict goes to verdicts.
+# Run the sign-off command on one revision, in the background
+# Usage: signoff_revision LABEL FOLDER CONFIG; its output goes to
+# build/signoff-own/signoff_LABEL.log and its verdict is read after the wait.
 # SIGNOFF_ARGS may add --record, which renews runs/signoff.csv.
-declare -A verdicts
+declare -A verdicts folders configs
 signoff_revision() {
     local label="$1" folder="$2" config="$3"
-    local name
-    name=$(basename "$config" .toml)
+    folders[$label]="$folder"
+    configs[$label]="$config"
     echo "signoff.sh: $label: signoff run $config -j $threads ${SIGNOFF_ARGS:-} (in $folder)"
-    (cd "$folder" && signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-})
-    local status=$?
-    verdicts[$label]=$(python3 -c "import json; print(json.load(open('$folder/build/signoff/$name/report.json'))['verdict'])" 2>/dev/null || echo MISSING)
-    echo "signoff.sh: $label: signoff exit $status, verdict ${verdicts[$label]}"
+    (cd "$folder" && signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-}) \
+        > "build/signoff-own/signoff_$label.log" 2>&1 &
+}
+
+# Read a revision's verdict from its report
+read_verdict() {
+    local label="$1"
+    local name
+    name=$(basename "${configs[$label]}" .toml)
+    verdicts[$label]=$(python3 -c "import json; print(json.load(open('${folders[$label]}/build/signoff/$name/report.json'))['verdict'])" 2>/dev/null || echo MISSING)
+    echo "signoff.sh: $label: verdict ${verdicts[$label]}, log build/signoff-own/signoff_$label.log"
+    tail -n 5 "build/signoff-own/signoff_$label.log"
 }
 
 # Run the project's own checks on one revision's database
@@ -60,17 +70,28 @@ own_checks() {
 
 results="$PWD/build/flow/results/asap7/alu_tile"
 
-# Base: the fixed database
+# The sign-off command on the base and on revisions A and B side by side,
+# the revisions each from a patched copy of the tree
 signoff_revision base . signoff/alu_tile.toml
+for revision in a b; do
+    if make -s "eco-$revision-source" > "build/signoff-own/eco-$revision-source.log" 2>&1; then
+        signoff_revision "eco_$revision" "build/eco_$revision/src" "signoff/alu_tile_eco_$revision.toml"
+    else
+        echo "signoff.sh: eco-$revision-source failed"
+        failed+=("eco_$revision:source")
+    fi
+done
+wait
+for label in base eco_a eco_b; do
+    [ -n "${configs[$label]:-}" ] && read_verdict "$label"
+done
+
+# The project's own checks on each revision
 own_check base:fourstate make -s fourstate
 own_checks base "$results/fixed/6_final.odb"
 own_check base:ex5-reserve make -s ex5-reserve LAYOUT_DATABASE="$results/fixed/6_final.odb"
-
-# Revisions A and B, each from its patched copy of the tree
 for revision in a b; do
-    make -s "eco-$revision-source" > "build/signoff-own/eco-$revision-source.log" 2>&1 ||
-        { echo "signoff.sh: eco-$revision-source failed"; failed+=("eco_$revision:source"); continue; }
-    signoff_revision "eco_$revision" "build/eco_$revision/src" "signoff/alu_tile_eco_$revision.toml"
+    [ -d "build/eco_$revision/src" ] || continue
     own_check "eco_$revision:fourstate" make -s -C "build/eco_$revision/src" fourstate
     own_checks "eco_$revision" "$results/eco_$revision/6_final.odb"
 done
