@@ -311,3 +311,53 @@ something are beside this file.
      - 0
      - 10,263
      - 011
+   * - 012a
+     - Fix stage with the wires copied into the routed database (slew repaired)
+     - fix
+     - +20.3
+     - 0
+     - +7.1
+     - 
+     - 
+     - 
+     - 012
+   * - 012b
+     - Sign-off of 012a (routing: 4 markers against held nets)
+     - sign-off
+     - +23.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,264
+     - 012
+   * - 012c
+     - Fix stage with the router's check and a second round
+     - fix
+     - +20.3
+     - 0
+     - +7.1
+     - 
+     - 
+     - 
+     - 012
+   * - 012d
+     - Sign-off of 012c: SIGNOFF PASS
+     - sign-off
+     - +23.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,264
+     - 012
+   * - 012e
+     - ECO A on 012c: 100 cells, slack of the patch before routing; routing left 2 markers after 4 rounds
+     - ECO route
+     - +107.9
+     - 
+     - +117.3
+     - 
+     - 2
+     - 
+     - 012

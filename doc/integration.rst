@@ -1,0 +1,226 @@
+Integration of the ALU tile
+===========================
+
+This note is for the team that places ``alu_tile`` in the baseband SoC. It
+says what the hand-off holds, how the tile meets its neighbours, what it
+takes from the chip's supply, clock, reset and test, and what each revision
+changes. The port list, the reset behaviour and the scan protocol are defined
+in the interface document (Ports, Clocks and resets, Scan); this note does not
+repeat them but gives the figures of the built tile that the chip depends on.
+
+Figures name the run that produced them (runs/). The base's figures come from run 012, whose
+fixed database gave SIGNOFF PASS. Revisions A and B have no finished database
+yet (README, Status), so this note gives no measured figure for them. Every figure
+that involves the SRAM macros rests on the kit's typical-only timing view and
+on their stated power, and is an estimate (last section).
+
+
+Hand-off
+--------
+
+``make signoff`` is to build the base and both revisions from a clean
+checkout; in run 012 only the base was finished. ``make views`` then writes
+the hand-off of one revision into a folder of its own (``make views-all``
+writes all three):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``alu_tile.gds``
+     - Layout, with the SRAM and standard cell layouts merged in
+   * - ``alu_tile.lef``
+     - Abstract (``write_abstract_lef -bloat_occupied_layers``): outline,
+       signal pins on M5, supply pins on M9, occupied layers as obstructions
+   * - ``alu_tile.v``
+     - Netlist of the routed database, with taps, fill and decaps left out
+   * - ``alu_tile.spef``
+     - Parasitics extracted from the routed database. The kit has one set of
+       extraction rules, so the one SPEF serves the slow, typical and fast
+       corners alike; it is written once and not once per corner.
+   * - ``alu_tile_func.sdc``, ``alu_tile_shift.sdc``
+     - Constraints of each mode, with the propagated clock
+   * - ``alu_tile_slow.lib``, ``alu_tile_typ.lib``, ``alu_tile_fast.lib``
+     - Timing models at SS, TT and FF, each written in a session of its own
+       with one corner loaded, from constraints without a driving cell on the
+       clock ports
+
+The build folder also holds the routed database (``6_final.odb``) of each
+revision and the flow's timing, IR and congestion reports of every stage.
+
+
+Outline and pins
+----------------
+
+The tile is 88.02 um wide and 352.08 um tall (30,990 um2), with its long edges
+east and west (Specification, Floorplan). The neighbouring tiles abut the long
+edges, which carry no pins. The 136 lane pins lie on the south edge, where the
+network interface abuts, and the 71 ring, clock, reset and scan pins on the
+north edge. Signal pins are on M5; the tile routes its own signals on M2 to
+M7 and leaves M8 and M9 to the supply.
+
+
+Supplies
+--------
+
+The supply pins are the M9 straps, 1.6 um wide, VDD and VSS alternating every
+10.8 um across the whole tile (Specification, Power grid). The chip's grid
+feeds them from above; the tile needs no ring of its own. The static drop of
+the tile's own grid, fed at every M9 strap, is 0.71% (5.0 mV) on VSS and 0.57% (4.0 mV) on VDD of the 2% budget
+per rail at the FFT workload's power, which leaves the rest of the budget to
+the chip's grid down to the M9 straps. The drop of revisions A and B has
+not been measured.
+
+
+Clocks and port budgets
+-----------------------
+
+``clk`` enters at the north edge and drives a buffered tree of about 2,500
+buffers and 300 clock gates; ``ring_clk`` drives a small tree of its own in
+the north band. The chip's clock tree must deliver each clock to the pin with
+the latency below subtracted, so that the tile's registers see the clock at
+the chip's common arrival.
+
+.. list-table:: Clock arrival at the registers of the fixed base (run 012, ``make clock-report``, extracted wires)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arrival from the clock pin
+     - SS (ps)
+     - FF (ps)
+     - Note
+   * - ``clk``, registers: mean (min to max)
+     - 464.2 (418.3 to 531.3)
+     - 285.2 (256.5 to 336.9)
+     - 9,712 register clock pins
+   * - ``clk``, port registers: mean (spread)
+     - 479.3 (30.4)
+     - 297.1 (22.3)
+     - the latency that the port budgets rest on
+   * - ``clk``, SRAM clock pins: mean
+     - 426.2
+     - 263.3
+     - 38 ps (SS) and 22 ps (FF) before the register mean; estimate
+   * - ``ring_clk``, registers and port registers: mean
+     - 99.9 and 100.1
+     - 55.7 and 55.9
+     - 117 register clock pins, spread 2.1 ps (SS)
+
+For the chip's clock balancing, the ``clk`` latency to use is that of the port
+registers, 479 ps at SS and 297 ps at FF, since the lanes' 410 ps budgets are
+counted from it; the ``ring_clk`` latency is 100 ps at SS and 56 ps at FF.
+The ECO scripts leave the clock tree as it is: revision B's five flag
+registers join existing leaves.
+
+The port budgets of the specification count from the mean arrival at the
+port registers (Specification, Interfaces and budgets): in functional mode
+410 ps of input and output delay on ``clk`` for the lanes and 5.0 ns on
+``ring_clk`` for the ring; in scan shift 5.0 ns on every port at 10 ns. The
+spread of the port registers around their mean (the port skew above) is
+inside those budgets, and the sign-off clocks check passes with it. A
+neighbour that abuts the lanes must launch and capture within its 410 ps at
+the same mean arrival.
+
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in its domain (Interface, Clocks and resets).
+
+Core domain (``rst_n``)
+   Hold ``rst_n`` low for at least three ``clk`` cycles with ``clk`` running.
+   The synchronized reset applies at the second rising edge after the pin
+   falls and ends at the second rising edge after it rises. In the first cycle
+   after it ends, ``lane_inN_ready`` rises and the configuration port serves
+   requests. The core reset keeps the program memory, the data memories and
+   the tables, so a program loaded before the reset runs again after it.
+
+Ring domain (``ring_rst_n``)
+   Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles with
+   ``ring_clk`` running. It clears the ring node and, through its own
+   synchronizer into ``clk``, the core half of the configuration handshake,
+   so ``clk`` must run too. In the first ring cycle after it ends, the node
+   accepts a packet.
+
+At power-up, release ``ring_rst_n`` and ``rst_n`` in either order, each after
+its clock runs. Revision B's saturation flags are cleared by the core reset:
+a read of 0x0404 in the first cycle after the core reset ends returns zero.
+
+
+Scan
+----
+
+The tile has full mux-D scan in 16 chains, ``scan_in[j]`` to ``scan_out[j]``;
+chain 15 holds the ring domain's registers and the others the core domain's
+(Interface, Scan). Shift with ``scan_en`` at 1 and both clocks at 100 MHz; in
+shift mode every port has 5.0 ns of input and output delay on its clock.
+While ``scan_en`` is 1 every clock gate is open and every SRAM is disabled, so
+a shift neither reads nor writes the memories. The scan flops drive their
+chains from an inverted output, so each chain inverts the data by the parity
+of its flop count; the test program takes the chain lengths from the scan
+shift simulation below, which passes through every chain of each revision's
+netlist.
+
+.. list-table:: Scan chains of the fixed base (run 012, ``make check-layout``)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Flops each
+     - Clock
+   * - 0, 2, 4, 6, 8, 10, 12
+     - 648
+     - ``clk``
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - 647
+     - ``clk``
+   * - 15
+     - 117
+     - ``ring_clk``
+
+Revision A adds no flop. Revision B adds its five flag registers to chains of
+``clk``, one flop each; ``make check-layout`` on revision B's database prints
+the lengths that its test program must use.
+
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Revision
+     - Change against its parent
+   * - Base
+     - The frozen RTL with the changes after freeze listed in the
+       specification (RTL freeze), routed and repaired by the fix stage.
+   * - A
+     - ECO A on the fixed base: the write-back narrowing of each ALU rounds
+       half to even instead of half up (Interface, ALU function table). A
+       patch of 20 cells in each ALU (100 in all) drives the carry-in of each
+       ALU's rounding increment. Pins, macros and the clock tree are unchanged.
+   * - B
+     - ECO B on revision A: a sticky saturation flag for each ALU, read at
+       0x0404 (bits 4 to 0) and as status bit 7, set when its ALU clamps a
+       written result and cleared by the ring's clear command and by the core
+       reset; a saturation in the cycle of a clear sets the flag (Interface,
+       Address map). The patch is 118 cells
+       (eco/eco_b/saturation_flags.sv synthesized alone). Pins and macros are unchanged; the five
+       flag registers are new sinks on existing clock leaves and lengthen five
+       scan chains by one flop each.
+
+
+Figures that rest on estimates
+------------------------------
+
+The SRAM macros have only a typical timing view and no power model. The
+following figures therefore rest on that view, derated as the specification
+says, or on the stated macro power, and are estimates: every setup and hold
+slack of a path that starts or ends at an SRAM, the SRAM clock offsets in the
+clock table, the tile's power and the static IR drop (which uses that power).
+Arcs of the tile's timing models that pass through an SRAM rest on the same
+typical view, at every corner, and are estimates too.
