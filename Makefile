@@ -46,9 +46,9 @@ coverage:
 ci:
 	bash scripts/ci.sh
 
-# Whole flow to GDS with the timing fix, both ECO revisions, the sign-off
-# command and the project's own checks on the base and each revision
-signoff: fix eco-a eco-b
+# Whole flow to GDS with the timing fix, the sign-off command on the base,
+# both ECO revisions built and signed off, and the project's own checks on each
+signoff: fix
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
 # Routed layout picture from the fixed GDS (PICTURE_REVISION=eco_a or eco_b for a revision)

@@ -70,10 +70,23 @@ own_checks() {
 
 results="$PWD/build/flow/results/asap7/alu_tile"
 
-# The sign-off command on the base and on revisions A and B side by side,
-# the revisions each from a patched copy of the tree
+# The sign-off command on the base, while revisions A and B are built, then
+# on each revision that was built, from its patched copy of the tree. A
+# revision that fails to build is a failed item and does not stop the base.
 signoff_revision base . signoff/alu_tile.toml
+built=()
 for revision in a b; do
+    echo "signoff.sh: make eco-$revision"
+    if make -s "eco-$revision" FLOW_THREADS="${FLOW_THREADS:-$threads}" > "build/signoff-own/eco-$revision.log" 2>&1; then
+        built+=("$revision")
+    else
+        echo "signoff.sh: make eco-$revision failed, log build/signoff-own/eco-$revision.log"
+        tail -n 5 "build/signoff-own/eco-$revision.log"
+        failed+=("eco_$revision:build")
+        break
+    fi
+done
+for revision in "${built[@]}"; do
     if make -s "eco-$revision-source" > "build/signoff-own/eco-$revision-source.log" 2>&1; then
         signoff_revision "eco_$revision" "build/eco_$revision/src" "signoff/alu_tile_eco_$revision.toml"
     else
@@ -90,8 +103,7 @@ done
 own_check base:fourstate make -s fourstate
 own_checks base "$results/fixed/6_final.odb"
 own_check base:ex5-reserve make -s ex5-reserve LAYOUT_DATABASE="$results/fixed/6_final.odb"
-for revision in a b; do
-    [ -d "build/eco_$revision/src" ] || continue
+for revision in "${built[@]}"; do
     own_check "eco_$revision:fourstate" make -s -C "build/eco_$revision/src" fourstate
     own_checks "eco_$revision" "$results/eco_$revision/6_final.odb"
 done
