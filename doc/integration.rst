@@ -48,7 +48,10 @@ writes all three):
        clock ports
 
 The build folder also holds the routed database (``6_final.odb``) of each
-revision and the flow's timing, IR and congestion reports of every stage.
+revision and the flow's timing, IR and congestion reports of every stage. In
+run 012 ``make views`` wrote all nine files for the fixed base in 565 s; the
+models' clock-to-output of ``lane_out0_valid`` at the smallest load, clock
+latency included, is 861 ps (SS), 655 ps (TT) and 536 ps (FF).
 
 
 Outline and pins

@@ -168,12 +168,14 @@ the new nets unextracted. The routing did not converge:
      - 219
      - 0
      - 15 tiles, 2 markers on routed nets
-   * - 4 (by hand)
+   * - 4 (by hand, after make stopped)
      - 220
      - 0
      - 15 tiles, 2 markers on routed nets
 
-make allows three rounds, so ``make eco-a`` stopped after round 3. Round 4
+make allows three rounds, so ``make eco-a`` stopped after round 3. A fifth
+round was started by hand and stopped before it ended, to free the cores for
+the release check of the base. Round 4
 ran by hand with the same scripts and left two markers again: one against a
 held net of ALU 1's accumulator, as in round 3, and one between two of the
 patch's own nets in ALU 3

@@ -105,8 +105,9 @@ Open:
   (runs/012). Revision B is built on revision A and has therefore not run.
   The routing of an ECO needs the nets around the patch released from the
   start, or the router run on the whole database.
-- Hand-off views: `make views` has not completed for the base in this run,
-  and there are none for the revisions.
+- Hand-off views exist for the base only: `make views` wrote all nine files
+  for the fixed database of run 012 (the three Liberty corners each in a
+  session of its own); the revisions have none.
 - Release 1.0 (`signoff run --release` on each configuration, from a clean
   checkout) has not been run.
 - The router's own checker reports 281 end-of-line, corner and spacing
