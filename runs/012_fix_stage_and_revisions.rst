@@ -129,6 +129,10 @@ extraction), ``make clock-report`` at SS and FF (clk registers at 464.2 ps
 mean, 113.0 ps spread at SS; port registers at 479.3 ps) and
 ``make scan-shift``.
 
+``signoff run signoff/alu_tile.toml --release -j 8`` on the same database
+then gave the same verdict, SIGNOFF PASS with 29 checks passed, in 34
+minutes; its DRC deck also ran on 65 of the 324 windows.
+
 Revision A
 ----------
 

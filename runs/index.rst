@@ -361,3 +361,13 @@ something are beside this file.
      - 2
      - 
      - 012
+   * - 012f
+     - Release check of 012c (signoff run --release): SIGNOFF PASS
+     - sign-off
+     - +23.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,264
+     - 012

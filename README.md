@@ -21,7 +21,8 @@ tile, and the SRAM columns lie along the long edges.
 Figures come from run 012 (records in runs/): the flow of commit adf6f33
 from an empty build folder through the final report (run 011), then the fix
 stage of commit a47e622 and the whole `signoff run signoff/alu_tile.toml` on
-its fixed database, which gave **SIGNOFF PASS**. Timing uses wires extracted
+its fixed database, which gave **SIGNOFF PASS**, as did the same run with
+`--release`. Timing uses wires extracted
 from the routed database. The SRAM macros have only a typical timing view and
 no power model, so every timing, power and IR figure that involves them is an
 estimate. Revisions A and B are not built to the end yet (see Status), so the
@@ -108,8 +109,10 @@ Open:
 - Hand-off views exist for the base only: `make views` wrote all nine files
   for the fixed database of run 012 (the three Liberty corners each in a
   session of its own); the revisions have none.
-- Release 1.0 (`signoff run --release` on each configuration, from a clean
-  checkout) has not been run.
+- Release 1.0 has not been made. `signoff run signoff/alu_tile.toml
+  --release` on the fixed base of run 012 gave SIGNOFF PASS (29 passed, the
+  same five not applicable); the release run from a clean checkout, and the
+  release checks of the revisions, have not been run.
 - The router's own checker reports 281 end-of-line, corner and spacing
   markers between untouched nets in the 18 tiles around the fix stage's
   nets, which the sign-off command's routing and DRC checks do not report.
