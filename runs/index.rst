@@ -371,3 +371,13 @@ something are beside this file.
      - 0
      - 10,264
      - 012
+   * - 012g
+     - make ci on a machine otherwise idle: 9 of 9 steps in 1,100 s
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -96,6 +96,13 @@ Closed at this commit:
   copy; ECO B's patch netlist (eco/eco_b/saturation_flags.sv, 118 cells) and
   script (flow/eco_b.tcl), which placed it with no cell moved on run 011's
   routed base in a trial; doc/integration.rst for chip integration.
+- CI (`make ci`, the test command of .ci/run) took 18 minutes 20 seconds on
+  this machine with nothing else running (run 012 at commit f4efced): all 9
+  steps passed, the placement path took 17.7 minutes (place 913 s, early
+  sign-off 153 s, floorplan check 14 s) beside the function checks (1,080 s).
+  It places without timing-driven global placement and without the repair
+  after placement, in a build folder of its own. `.ci/run` as a whole, with
+  its installs, was not timed here.
 
 Open:
 
@@ -130,11 +137,6 @@ Open:
   the specification calls an estimate.
 - One mutant survives: the reset term of the control clock gate, which only
   a reset shorter than the specified three cycles can show.
-- CI places in its own build folder without timing-driven global placement
-  and without the repair after placement. A trial of the whole `.ci/run` at
-  the lowest CPU priority beside a detailed route passed all 9 steps in 21
-  minutes; its time on a machine of its own has not been measured.
-
 
 ## Building and testing
 
