@@ -73,11 +73,14 @@ results="$PWD/build/flow/results/asap7/alu_tile"
 # The sign-off command on the base, while revisions A and B are built, then
 # on each revision that was built, from its patched copy of the tree. A
 # revision that fails to build is a failed item and does not stop the base.
+# REVISIONS (default "a b") names the revisions to build; REVISIONS= signs
+# off the base alone. Each revision's sign-off starts as soon as it is built,
+# beside the build of the next one.
 signoff_revision base . signoff/alu_tile.toml
 built=()
-for revision in a b; do
+for revision in ${REVISIONS-a b}; do
     echo "signoff.sh: make eco-$revision"
-    if make -s "eco-$revision" FLOW_THREADS="${FLOW_THREADS:-$threads}" > "build/signoff-own/eco-$revision.log" 2>&1; then
+    if make -s "eco-$revision" FLOW_THREADS="${ECO_THREADS:-8}" > "build/signoff-own/eco-$revision.log" 2>&1; then
         built+=("$revision")
     else
         echo "signoff.sh: make eco-$revision failed, log build/signoff-own/eco-$revision.log"
@@ -85,8 +88,6 @@ for revision in a b; do
         failed+=("eco_$revision:build")
         break
     fi
-done
-for revision in "${built[@]}"; do
     if make -s "eco-$revision-source" > "build/signoff-own/eco-$revision-source.log" 2>&1; then
         signoff_revision "eco_$revision" "build/eco_$revision/src" "signoff/alu_tile_eco_$revision.toml"
     else

@@ -156,7 +156,7 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-test, test cases, four-state reset check, testbench with coverage and mutants, synthesis through placement, early sign-off and the floorplan check |
-| `make signoff` | The flow from a clean build to GDS and the fix stage, revisions A and B each with its fix stage, the three `signoff run`s side by side (base on the fixed database, each revision from its patched copy), and the project's own checks on all three |
+| `make signoff` | The flow from a clean build to GDS and the fix stage, revisions A and B each with its fix stage, the three `signoff run`s side by side (base on the fixed database, each revision from its patched copy), and the project's own checks on all three; `REVISIONS=` signs off the base alone, `FLOW_THREADS` (12 for the recorded runs) and `ECO_THREADS` (8) pin the flow's threads |
 | `make model` | Reference model self-test against numpy |
 | `make cases` | Regenerates tests/cases/ and holds it to the committed copy |
 | `make lint` | Verilator lint of the RTL |
