@@ -18,10 +18,11 @@ ALU_RESULTS = $(FLOW_BUILD)/results/asap7/alu_tile
 # routes the changed nets, fix_save.tcl copies their wires into the patched
 # database, and the final report and GDS are made again.
 # Route and save the changed nets of variant $(1) in rounds
-# $(2) is the stem of the logs, $(3) more settings of the routing session.
+# $(2) is the stem of the logs, $(3) more settings of the routing session,
+# $(4) the number of rounds (default FIX_ROUTE_ROUNDS).
 define route_rounds
 	rm -f $(ALU_RESULTS)/$(1)/7_fix_release.txt $(ALU_RESULTS)/$(1)/7_fix_again $(ALU_RESULTS)/$(1)/6_1_fill.odb; \
-	for round in $$(seq 1 $(FIX_ROUTE_ROUNDS)); do \
+	for round in $$(seq 1 $(or $(4),$(FIX_ROUTE_ROUNDS))); do \
 	  rm -f $(ALU_RESULTS)/$(1)/7_fix_again; \
 	  $(FLOW_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_route.tcl \
 	    RUN_LOG_NAME_STEM=$(2)_route_$$round FIX_RESULTS_DIR=$(ALU_RESULTS)/$(1) FIX_ROUND=$$round $(3) run || exit 1; \
@@ -31,7 +32,7 @@ define route_rounds
 	  fi; \
 	  [ -f $(ALU_RESULTS)/$(1)/7_fix_again ] || break; \
 	done; \
-	test -f $(ALU_RESULTS)/$(1)/6_1_fill.odb || { echo "route_rounds: markers remain after $(FIX_ROUTE_ROUNDS) rounds"; exit 1; }
+	test -f $(ALU_RESULTS)/$(1)/6_1_fill.odb || { echo "route_rounds: markers remain after $(or $(4),$(FIX_ROUTE_ROUNDS)) rounds"; exit 1; }
 endef
 
 define fix_stage

@@ -12,6 +12,12 @@
 # with every net an ordinary one, in tiles around the routed nets. A marker
 # on a routed net puts the other nets of the marker in 7_fix_release.txt and
 # asks for another round (7_fix_again) instead of writing the database.
+#
+# A marker whose nets were all routed in the routing session lies between
+# ordinary nets there, where the router applied all its rules and reported
+# nothing; another round cannot change that. Such markers are written to
+# 7_fix_routed_markers.rpt and reported as FLW-0980 warnings, and the
+# database is written: the sign-off command's routing check judges them.
 
 source $::env(FLOW_DIR)/fix_hold.tcl
 
@@ -69,7 +75,9 @@ utl::info FLW 975 "Encoded and compared the wires of $copied routed nets"
 set report $::env(FIX_RESULTS_DIR)/7_fix_check.rpt
 set markers 0
 set others 0
+set routed_only 0
 set release [dict create]
+set routed_report [open $::env(FIX_RESULTS_DIR)/7_fix_routed_markers.rpt w]
 set start [clock seconds]
 foreach key [dict keys $tiles] {
   lassign $key x y
@@ -80,7 +88,24 @@ foreach key [dict keys $tiles] {
     error "the router's check wrote no report for tile $box"
   }
   set file [open $report]
+  set type ""
   foreach entry [split [read $file] "\n"] {
+    if {[regexp {violation type: (.*)} $entry match type]} {
+      continue
+    }
+    if {[regexp {bbox = .*} $entry box]} {
+      if {[info exists pending]} {
+        lassign $pending kind text
+        if {$kind eq "routed"} {
+          utl::warn FLW 980 "Marker between routed nets only, left to sign-off: $text [string trim $box]"
+          puts $routed_report "$text [string trim $box]"
+        } else {
+          utl::warn FLW 978 "Marker on a routed net: $text [string trim $box]"
+        }
+        unset pending
+      }
+      continue
+    }
     if {![regexp {srcs:(.*)} $entry match sources]} {
       continue
     }
@@ -98,22 +123,33 @@ foreach key [dict keys $tiles] {
       incr others
       continue
     }
-    incr markers
-    utl::warn FLW 978 "Marker on a routed net: [string trim $entry]"
+    set held_names {}
     foreach name $names {
       if {![dict exists $routed $name]} {
-        dict set release $name 1
+        lappend held_names $name
       }
+    }
+    if {[llength $held_names] == 0} {
+      incr routed_only
+      set pending [list routed "$type: [string trim $entry]"]
+      continue
+    }
+    incr markers
+    set pending [list held "$type: [string trim $entry]"]
+    foreach name $held_names {
+      dict set release $name 1
     }
   }
   close $file
-}
-utl::info FLW 979 "Router's check of [dict size $tiles] tiles of 20 um in\
-  [expr {[clock seconds] - $start}] s: $markers markers on routed nets, $others elsewhere"
-if {$markers > 0} {
-  if {[dict size $release] == 0} {
-    error "$markers markers lie between routed nets only"
+  if {[info exists pending]} {
+    error "marker without a bbox line in $report: [lindex $pending 1]"
   }
+}
+close $routed_report
+utl::info FLW 979 "Router's check of [dict size $tiles] tiles of 20 um in\
+  [expr {[clock seconds] - $start}] s: $markers markers on routed and held nets,\
+  $routed_only between routed nets only, $others elsewhere"
+if {$markers > 0} {
   set file [open $::env(FIX_RESULTS_DIR)/7_fix_release.txt a]
   puts $file [join [dict keys $release] \n]
   close $file

@@ -55,6 +55,10 @@ eco-a-patch:
 # none after three. The rounds of the fix stage (flow/fix.mk) then route the
 # held nets of each marker again.
 ECO_ROUTE_END_ITERATION = 10
+# Each round releases the held nets of the markers that the last one left,
+# and their new routes can meet other held nets: ECO A on run 011's fixed
+# database left 11, 14, 2 and 2 markers in four rounds.
+ECO_ROUTE_ROUNDS = 5
 
 # Run an ECO script on a routed parent and route the touched nets
 # $(1) script, $(2) parent variant, $(3) patch netlist, $(4) result variant.
@@ -65,7 +69,7 @@ define eco_stage
 	rm -rf $(ALU_RESULTS)/$(4)
 	$(FLOW_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(FLOW_PROJECT)/flow/$(1) RUN_LOG_NAME_STEM=8_$(4) \
 	  ECO_PARENT=6_final ECO_PATCH=$(3) FIX_RESULTS_DIR=$(ALU_RESULTS)/$(4) run
-	$(call route_rounds,$(4),8_eco,FIX_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION))
+	$(call route_rounds,$(4),8_eco,FIX_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION),$(ECO_ROUTE_ROUNDS))
 	cp $(ALU_RESULTS)/$(4)/6_1_fill.sdc $(ALU_RESULTS)/$(4)/6_final.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=$(4) do-6_report
 	$(FLOW_ORFS) FLOW_VARIANT=$(4) do-gds
