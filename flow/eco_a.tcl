@@ -52,7 +52,7 @@ if {!$extracted} {
 # with its sticky bit module flattened in. Its ports are the narrowing's
 # accumulator and shift inputs, the old carry-in as the guard bit, and the
 # lowest truncated bit as odd.
-set patch [eco_flat_cells [eco_read_patch $::env(ECO_PATCH)] round_carry "" {}]
+set patch [eco_flat_cells [eco_read_patch $::env(ECO_PATCH)] round_carry "" {} 1]
 utl::info FLW 981 "[llength $patch] patch cells for each ALU from $::env(ECO_PATCH)"
 
 # Find the carry-in loads of the increment
@@ -130,6 +130,7 @@ foreach net [$block getNets] {
 if {[llength $added] == 0} {
   utl::error FLW 985 "No narrowing carry-in found"
 }
+eco_check_nets [dict values $touched]
 
 # Sweep dead cells
 # Drivers whose nets lost every load are removed, and then their own

@@ -46,7 +46,7 @@ foreach pair $::env(SCAN_CELL_MAP) {
 }
 set patch {}
 set flop_names [dict create]
-foreach cell [eco_flat_cells [eco_read_patch $::env(ECO_PATCH)] saturation_flags "" {}] {
+foreach cell [eco_flat_cells [eco_read_patch $::env(ECO_PATCH)] saturation_flags "" {} 1] {
   lassign $cell master name connections
   if {[[$db findMaster $master] isSequential]} {
     if {![dict exists $scan_map $master]} {
@@ -230,7 +230,14 @@ set clock_net [dict get $ports clock]
 if {[llength [$clock_net getITerms]] > 0} {
   utl::error FLW 966 "[$clock_net getName] still has pins"
 }
+set nets {}
+dict for {port net} $ports {
+  if {$net ne $clock_net} {
+    lappend nets $net
+  }
+}
 odb::dbNet_destroy $clock_net
+eco_check_nets $nets
 
 # Place the logic at the centre of its pins, then legalize the new cells
 eco_place_centroid $added

@@ -7,7 +7,8 @@
 # to route only the touched nets.
 
 # Read the cells of each module of a patch netlist
-# Returns a dict from module name to a list of {master name connections}.
+# Returns a dict from module name to a list of {master name connections},
+# and from ports:NAME to the list of module NAME's ports.
 # Only cells can be copied, so an assignment or a constant stops the ECO.
 proc eco_read_patch {path} {
   set file [open $path]
@@ -18,7 +19,8 @@ proc eco_read_patch {path} {
   }
   set modules [dict create]
   foreach source [lrange [split [string map {endmodule \x01} $text] \x01] 0 end-1] {
-    regexp {module\s+(\S+)\s*\(} $source match module
+    regexp {module\s+(\S+)\s*\(([^)]*)\)} $source match module port_list
+    dict set modules ports:$module [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $port_list]
     set body [string range $source [string first ";" $source] end]
     set cells {}
     foreach {match master name pins} [regexp -all -inline {\n\s+(\S+)\s+(\S+)\s+\(([^;]*)\);} $body] {
@@ -48,7 +50,17 @@ proc eco_outer_net {net prefix ports} {
 }
 
 # List a module's cells with its submodules flattened in
-proc eco_flat_cells {modules module prefix ports} {
+# The top module (top 1) keeps its ports' names, bit by bit, so that the
+# caller can map each of them to a net of the parent: ECO B's patch, whose
+# cells all sit in its top module, lost every bus port to a new net without
+# this in run 014.
+proc eco_flat_cells {modules module prefix ports {top 0}} {
+  if {$top} {
+    set ports [dict create]
+    foreach port [dict get $modules ports:$module] {
+      dict set ports $port $port
+    }
+  }
   set cells {}
   foreach cell [dict get $modules $module] {
     lassign $cell master name connections
@@ -136,6 +148,38 @@ proc eco_create_cells {block cells prefix ports {names {}}} {
     lappend insts $inst
   }
   return [list $insts $ports]
+}
+
+# Stop the ECO on a net without a driver or without a load
+# Every net that the patch touches must be driven and read once the cells are
+# connected; a patch port that found no net of the parent shows up here.
+proc eco_check_nets {nets} {
+  set bad {}
+  foreach net $nets {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    if {$drivers == 0 || $loads == 0} {
+      lappend bad "[$net getName] ($drivers drivers, $loads loads)"
+    }
+  }
+  if {[llength $bad] > 0} {
+    utl::error FLW 996 "[llength $bad] touched nets without a driver or a load: [join [lrange $bad 0 9] {, }]"
+  }
+  utl::info FLW 997 "All [llength $nets] touched nets have a driver and a load"
 }
 
 # Place each unplaced cell at the centre of its placed neighbours' pins
