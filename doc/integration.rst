@@ -9,8 +9,9 @@ in the interface document (Ports, Clocks and resets, Scan); this note does not
 repeat them but gives the figures of the built tile that the chip depends on.
 
 Figures name the run that produced them (runs/). The base's figures come from run 012, whose
-fixed database gave SIGNOFF PASS. Revisions A and B have no finished database
-yet (README, Status), so this note gives no measured figure for them. Every figure
+fixed database gave SIGNOFF PASS, and revision A's from run 014. Revision B
+has no finished database yet (README, Status), so this note gives no measured
+figure for it. Every figure
 that involves the SRAM macros rests on the kit's typical-only timing view and
 on their stated power, and is an estimate (last section).
 
@@ -19,7 +20,8 @@ Hand-off
 --------
 
 ``make signoff`` is to build the base and both revisions from a clean
-checkout; in run 012 only the base was finished. ``make views`` then writes
+checkout; so far the base (runs 011 and 012) and revision A (run 014) were
+finished, each in a build folder kept from earlier runs. ``make views`` then writes
 the hand-off of one revision into a folder of its own (``make views-all``
 writes all three):
 
@@ -49,9 +51,10 @@ writes all three):
 
 The build folder also holds the routed database (``6_final.odb``) of each
 revision and the flow's timing, IR and congestion reports of every stage. In
-run 012 ``make views`` wrote all nine files for the fixed base in 565 s; the
-models' clock-to-output of ``lane_out0_valid`` at the smallest load, clock
-latency included, is 861 ps (SS), 655 ps (TT) and 536 ps (FF).
+run 012 ``make views`` wrote all nine files for the fixed base in 565 s, and
+in run 014 those of revision A in 578 s; the models' clock-to-output of
+``lane_out0_valid`` at the smallest load, clock latency included, is 861 ps
+(SS), 655 ps (TT) and 536 ps (FF) in both.
 
 
 Outline and pins
@@ -73,8 +76,8 @@ The supply pins are the M9 straps, 1.6 um wide, VDD and VSS alternating every
 feeds them from above; the tile needs no ring of its own. The static drop of
 the tile's own grid, fed at every M9 strap, is 0.71% (5.0 mV) on VSS and 0.57% (4.0 mV) on VDD of the 2% budget
 per rail at the FFT workload's power, which leaves the rest of the budget to
-the chip's grid down to the M9 straps. The drop of revisions A and B has
-not been measured.
+the chip's grid down to the M9 straps. Revision A's drop is the same, 0.71%
+(5.0 mV) on the worse rail (run 014); revision B's has not been measured.
 
 
 Clocks and port budgets
@@ -206,6 +209,9 @@ Revisions
        half to even instead of half up (Interface, ALU function table). A
        patch of 20 cells in each ALU (100 in all) drives the carry-in of each
        ALU's rounding increment. Pins, macros and the clock tree are unchanged.
+       Run 014: 100 cells added, none moved, SIGNOFF PASS; worst setup
+       +23.1 ps at SS and worst hold +8.7 ps at FF, as in the base; the
+       patch's own paths had 107.9 ps of setup slack before routing.
    * - B
      - ECO B on revision A: a sticky saturation flag for each ALU, read at
        0x0404 (bits 4 to 0) and as status bit 7, set when its ALU clamps a
@@ -214,7 +220,9 @@ Revisions
        Address map). The patch is 118 cells
        (eco/eco_b/saturation_flags.sv synthesized alone). Pins and macros are unchanged; the five
        flag registers are new sinks on existing clock leaves and lengthen five
-       scan chains by one flop each.
+       scan chains by one flop each. Not built yet: the first build (run 014)
+       left the patch's bus ports unconnected, which the corrected ECO
+       scripts now prevent.
 
 
 Figures that rest on estimates

@@ -381,3 +381,73 @@ something are beside this file.
      - 
      - 
      - 
+   * - 013a
+     - Clean build of 8db4a11 from an empty folder (make signoff REVISIONS=): identical to 011 up to the tree; detailed routing killed by the out-of-memory killer in pass 4
+     - route
+     - 
+     - 
+     - 
+     - 
+     - 2,059 at the kill
+     - 
+     - 013
+   * - 014a
+     - Fix stage of 7f5e7be on run 011's base: same result as 012a
+     - fix
+     - +20.3
+     - 0
+     - +7.1
+     - 
+     - 
+     - 
+     - 014
+   * - 014b
+     - ECO A on 014a: 100 cells added, 0 moved; routing converged in round 5; fix stage found nothing
+     - ECO route
+     - +23.1
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 
+     - 014
+   * - 014c
+     - First sign-off of revision A: every check passes but record (no row for the revision yet)
+     - sign-off
+     - +23.1
+     - 
+     - +8.7
+     - 
+     - 0
+     - 10,274
+     - 014
+   * - 014d
+     - ECO B on 014b: 120 cells added, 0 moved, but no bus port of the patch connected (79 nets); routing stopped
+     - ECO route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 014
+   * - 014e
+     - Trial, not a build: ECO A's routing with obstructions over checked markers (branch eco-route-keepout): same markers as 014b for four rounds
+     - ECO route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 014
+   * - 014f
+     - Sign-off of revision A with --record: SIGNOFF PASS, 28 passed
+     - sign-off
+     - +23.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 10,274
+     - 014

@@ -16,3 +16,21 @@ alu_tile,setup_slack_ns,0.023107
 alu_tile,synth_cells,67458
 alu_tile,timed_endpoints,40933
 alu_tile,wire_length_um,507429
+alu_tile_eco_a,bench_fft256_cycles,1088
+alu_tile_eco_a,bench_fft_active_from_ns,42406
+alu_tile_eco_a,bench_fft_active_to_ns,46962
+alu_tile_eco_a,bench_read_to_write_cycles,7
+alu_tile_eco_a,cell_area_um2,10274.5
+alu_tile_eco_a,cells_moved_pct,0
+alu_tile_eco_a,core_area_um2,29809.1
+alu_tile_eco_a,die_area_um2,30990.1
+alu_tile_eco_a,excepted_endpoints,328
+alu_tile_eco_a,exceptions,11
+alu_tile_eco_a,hold_slack_ns,0.008741
+alu_tile_eco_a,max_delays_ns,1.017
+alu_tile_eco_a,period_ns,1.01725
+alu_tile_eco_a,power_mw,71.1299
+alu_tile_eco_a,setup_slack_ns,0.023119
+alu_tile_eco_a,synth_cells,67528
+alu_tile_eco_a,timed_endpoints,40933
+alu_tile_eco_a,wire_length_um,507924

@@ -25,38 +25,40 @@ its fixed database, which gave **SIGNOFF PASS**, as did the same run with
 `--release`. Timing uses wires extracted
 from the routed database. The SRAM macros have only a typical timing view and
 no power model, so every timing, power and IR figure that involves them is an
-estimate. Revisions A and B are not built to the end yet (see Status), so the
-table has no column for them.
+estimate. Revision A's figures come from run 014: the fix stage and ECO A
+with the scripts of commit 7f5e7be on run 011's base, and `signoff run
+signoff/alu_tile_eco_a.toml --record` from its patched copy (**SIGNOFF PASS**).
+Revision B is not built (see Status), so the table has no column for it.
 
-| Target | Specification | Base, fixed (run 012) |
-|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 29 checks passed, 5 not applicable (frozen, antenna, rebuilt, levels, faults) |
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps |
-| Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps |
-| EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) |
-| Slew, capacitance, fanout | within Liberty's limits | pass (run 011's one slew pin was repaired by the fix stage) |
-| Standard cells | about 50,000 (an estimate) | 67,458 synthesized, 71,484 placed (10,264 um2) |
-| `TABLE_DEPTH` | 4 to 16 | 10, set by the FFT-256 program's 10 address generation entries (run 001) |
-| Outline | 4:1 at 46% starting utilization, die at most 31,200 um2 | die 88.02 x 352.08 um (30,990 um2), core 85.32 x 349.38 um, 45.99% |
-| Final utilization | (no limit) | 47.9% with taps |
-| SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) |
-| Global-route overflow | none | 0, 25.0% of the tracks used (run 011) |
-| Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias |
-| DRC | no violation | 0 markers judged, in 65 of 324 windows |
-| LVS | match | passes |
-| Static IR drop | at most 2% per rail | 0.71% on VSS (5.0 mV), 0.57% on VDD (estimate) |
-| Power, FFT workload | (no limit) | 71.1 mW, 46.9 mW of it the SRAMs' stated power (estimate) |
-| Clock tree | SRAM clock pins about 50 ps early | clk latency 464 ps at SS, register skew 113 ps; SRAM pins 38 ps before the register mean at SS (estimate) |
-| Port registers | budgets from the mean arrival | port skew 41 ps (signoff clocks check passes) |
-| FFT-256 throughput | `fft256_cycles` at most 1,120 | 1,088 |
-| Read-to-write latency | at most 9 cycles | 7 |
-| Bench on the RTL | every run passes | 16 of 16 items |
-| Gate-level bench | passes on the final netlist | 24 of 24 items |
-| Equivalence, RTL match, structure, crossings | pass | pass on the final netlist |
-| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% |
-| Coverage | 90% of lines and branches | 100%, 100% |
-| Scan | about 16 chains, ring domain on its own | 16 chains (15 of 647 or 648 flops on clk, 117 on ring_clk); the shift simulation passes on every chain of the fixed netlist with no SRAM enabled or changed |
-| Four-state reset | no output unknown after reset | passes |
+| Target | Specification | Base, fixed (run 012) | Revision A (run 014) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS: 29 checks passed, 5 not applicable (frozen, antenna, rebuilt, levels, faults) | PASS: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps |
+| Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps |
+| EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) | spent by ECO A: its result registers carry the ordinary 30 ps of uncertainty, and the worst setup path above is the base's |
+| Slew, capacitance, fanout | within Liberty's limits | pass (run 011's one slew pin was repaired by the fix stage) | pass (the fix stage found no slew, setup or hold repair to make) |
+| Standard cells | about 50,000 (an estimate) | 67,458 synthesized, 71,484 placed (10,264 um2) | 67,528 synthesized from revision A's RTL; ECO A added 100 cells and moved 0 of 71,584 placed |
+| `TABLE_DEPTH` | 4 to 16 | 10, set by the FFT-256 program's 10 address generation entries (run 001) | 10 |
+| Outline | 4:1 at 46% starting utilization, die at most 31,200 um2 | die 88.02 x 352.08 um (30,990 um2), core 85.32 x 349.38 um, 45.99% | unchanged (frozen check passes) |
+| Final utilization | (no limit) | 47.9% with taps | 47.9% with taps |
+| SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) |
+| Global-route overflow | none | 0, 25.0% of the tracks used (run 011) | (the ECO routes its 200 nets and 21 released ones, runs/014) |
+| Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias | routing check passes; 508 mm of wire and 793,454 vias |
+| DRC | no violation | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows |
+| LVS | match | passes | passes |
+| Static IR drop | at most 2% per rail | 0.71% on VSS (5.0 mV), 0.57% on VDD (estimate) | 0.71% (5.0 mV) on the worse rail (estimate) |
+| Power, FFT workload | (no limit) | 71.1 mW, 46.9 mW of it the SRAMs' stated power (estimate) | 71.1 mW (estimate) |
+| Clock tree | SRAM clock pins about 50 ps early | clk latency 464 ps at SS, register skew 113 ps; SRAM pins 38 ps before the register mean at SS (estimate) | clk latency 464 ps at SS, register skew 112 ps (tree unchanged) |
+| Port registers | budgets from the mean arrival | port skew 41 ps (signoff clocks check passes) | port skew 40 ps (signoff clocks check passes) |
+| FFT-256 throughput | `fft256_cycles` at most 1,120 | 1,088 | 1,088 |
+| Read-to-write latency | at most 9 cycles | 7 | 7 |
+| Bench on the RTL | every run passes | 16 of 16 items | 16 of 16 items, on revision A's RTL and cases |
+| Gate-level bench | passes on the final netlist | 24 of 24 items | 24 of 24 items |
+| Equivalence, RTL match, structure, crossings | pass | pass on the final netlist | pass on the final netlist against revision A's RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
+| Scan | about 16 chains, ring domain on its own | 16 chains (15 of 647 or 648 flops on clk, 117 on ring_clk); the shift simulation passes on every chain of the fixed netlist with no SRAM enabled or changed | 16 chains, unchanged (ECO A adds no flop); the shift simulation passes on every chain |
+| Four-state reset | no output unknown after reset | passes | passes on revision A's RTL |
 
 
 ## Status
@@ -64,16 +66,45 @@ table has no column for them.
 **The base tile is signed off**: `signoff run signoff/alu_tile.toml` on the
 fixed database of run 012 gave SIGNOFF PASS, and the project's own checks
 passed on the same database (four-state reset, check-layout, scan shift, clock
-reports at SS and FF, EX5 reserve). signoff/pending is empty. The run did not
-start from an empty build folder: its stages up to the final report are run
-011's, built from an empty folder by the flow of commit adf6f33, which has not
-changed since; the fix stage and the sign-off run were run again on them.
+reports at SS and FF, EX5 reserve). signoff/pending is empty. Its stages up to
+the final report are run 011's, built from an empty folder by the flow of
+commit adf6f33, which has not changed since; the fix stage was run again on
+them in runs 012 and 014 with the same result, figure for figure. **The one
+`make signoff` from an empty build folder has not been completed**: run 013
+(commit 8db4a11) reproduced run 011's databases byte for byte up to the clock
+tree, but the kernel's out-of-memory killer stopped its detailed routing
+after 2 hours 38 minutes, when revision A's runs shared the machine (the
+router needs 32 of the 48 GB).
 
-**Revisions A and B are not signed off, and not built to the end.** Their
-patches, patch netlists and ECO scripts are in place, but ECO A's routing of
-its 200 touched nets left markers after the rounds that make allows (see
-Open), so neither revision has a database, a sign-off run or hand-off views.
-Release 1.0 has not been made.
+**Revision A is signed off**: `signoff run signoff/alu_tile_eco_a.toml
+--record` from its patched copy gave SIGNOFF PASS on run 014's database (28
+passed; not applicable: lock, antenna, rebuilt, levels, faults, record), and
+the project's own checks passed on it (four-state reset on its RTL,
+check-layout, clock reports at SS and FF, scan shift). ECO A added 100 cells
+and moved none; equivalence against revision A's RTL passes; its worst setup
+slack is +23.1 ps at SS and its worst hold slack +8.7 ps at FF. Its views
+are in build/views/eco_a (578 s). Its routing needed five rounds, and make
+stopped in round 3 because a script was edited while it ran, so the rest of
+its recipe was run by hand with the committed scripts (runs/014). The lock
+check is not applicable from the patched copy, which lies outside the
+checkout; the base's runs compare the same, unchanged limits file. The first
+sign-off run of revision A failed only the record check, for want of a row
+in runs/signoff.csv, which the `--record` run wrote. `--release` was not run
+on revision A.
+
+**Revision B is not built.** Its first build (run 014) connected none of its
+patch's bus ports: the ECO scripts' flattening renamed every port bit of a
+patch module that has all its cells at the top (ECO B's), so 79 nets had no
+driver or no load, and its routing stopped on a net without a wire. The
+flattening is corrected, and the ECO scripts now stop on any touched net
+without a driver or a load (`eco_check_nets`, seen to fail on that patch);
+revision B has not been built again.
+
+**Release 1.0 has not been made.** From the times of runs 011 to 014, one
+`make signoff` of all three from an empty folder needs about 7 hours on this
+machine (about 3.5 for the base to its final report, 0.5 for its fix stage,
+over an hour for each revision, whose ECO routing took five rounds, and the
+revisions' sign-off runs); it has not been run.
 
 Closed at this commit:
 
@@ -89,13 +120,12 @@ Closed at this commit:
   and hold on extracted wires, routes only the changed nets with every other
   net held, copies the routed wires into the routed database (which keeps its
   hierarchy and net names), checks them with the router's own rules, and
-  routes again in rounds where a marker remains (runs/012).
-- `make ex5-reserve` (+124.4 ps), `make scan-shift` with the SRAM enable
-  check, and the static IR check before the tree.
+  routes again in rounds where a marker remains (runs/012, runs/014).
+- `make ex5-reserve` (+124.4 ps on the base), `make scan-shift` with the SRAM
+  enable check, and the static IR check before the tree.
 - ECO A and ECO B as patches in eco/, each passing the bench on its patched
-  copy; ECO B's patch netlist (eco/eco_b/saturation_flags.sv, 118 cells) and
-  script (flow/eco_b.tcl), which placed it with no cell moved on run 011's
-  routed base in a trial; doc/integration.rst for chip integration.
+  copy, and the ECO scripts flow/eco_a.tcl and flow/eco_b.tcl with their
+  patch netlists; doc/integration.rst for chip integration.
 - CI (`make ci`, the test command of .ci/run) took 18 minutes 20 seconds on
   this machine with nothing else running (run 012 at commit f4efced): all 9
   steps passed, the placement path took 17.7 minutes (place 913 s, early
@@ -106,24 +136,28 @@ Closed at this commit:
 
 Open:
 
-- ECO A on the fixed base added 100 cells and moved none, but its routing did
-  not converge within make's three rounds: 268 markers after the first pass,
-  then 14 and 2 markers on routed nets found by the router's check, the last
-  between two of the patch's own nets, which the release rounds cannot clear
-  (runs/012). Revision B is built on revision A and has therefore not run.
-  The routing of an ECO needs the nets around the patch released from the
-  start, or the router run on the whole database.
-- Hand-off views exist for the base only: `make views` wrote all nine files
-  for the fixed database of run 012 (the three Liberty corners each in a
-  session of its own); the revisions have none.
-- Release 1.0 has not been made. `signoff run signoff/alu_tile.toml
-  --release` on the fixed base of run 012 gave SIGNOFF PASS (29 passed, the
-  same five not applicable); the release run from a clean checkout, and the
-  release checks of the revisions, have not been run.
+- The base's one `make signoff` from an empty build folder (run 013 stopped,
+  above). It needs the machine's memory to itself during detailed routing.
+- Revision B: build and sign-off with the corrected ECO scripts.
+- Release 1.0 and `signoff run --release` on the revisions. The release run
+  takes about 7 hours; the base's detailed routing (153 minutes on 12
+  threads) and the ECOs' routing rounds are where it can get shorter.
+- ECO routing converges slowly: the routing session holds every other net as
+  special wiring, where the router does not apply end-of-line and corner
+  rules, so the router's check of the saved database finds markers against
+  held nets, and each round that releases them finds one more against a new
+  neighbour (ECO A: 11, 13, 1, 1 and 0 markers in five rounds, runs/014). A
+  trial that kept the routed nets out of each marker by an obstruction
+  instead (not in main) needed the same rounds, since most markers lie at
+  cell pins on M2, where an obstruction would take the pin's access.
+- One marker of ECO A lies between two of its own patch nets (an end-of-line
+  keep-out of zero width on M2 at two pins of one cell): the router's
+  checker reports it, the routing session reported none, and the sign-off
+  routing check passes.
 - The router's own checker reports 281 end-of-line, corner and spacing
   markers between untouched nets in the 18 tiles around the fix stage's
-  nets, which the sign-off command's routing and DRC checks do not report.
-  They were not examined.
+  nets (166 around ECO A's), which the sign-off command's routing and DRC
+  checks do not report. They were not examined.
 - The clk registers spread over 113 ps at SS and the tree needed 1,646 hold
   buffers, against the aims of 60 ps and 1,000 (runs/011).
 - Detailed routing took 153 minutes on 12 threads (run 011).
