@@ -223,6 +223,9 @@ foreach {name inst_name} $flop_names {
   [$next findITerm SI] connect [[$flop findITerm QN] getNet]
   $flop setLocation {*}[$next getLocation]
   $flop setPlacementStatus PLACED
+  # A placed flag is no neighbour for the next one: each flag joins the chain
+  # of an existing register (run 016's trial put flag 4 before flag 3)
+  dict set taken $inst_name 1
   utl::info FLW 965 "$inst_name on [[[$next findITerm CLK] getNet] getName], before [$next getName] in its chain"
 }
 # The patch's own clock net has lost every pin
