@@ -8,8 +8,10 @@ changes. The port list, the reset behaviour and the scan protocol are defined
 in the interface document (Ports, Clocks and resets, Scan); this note does not
 repeat them but gives the figures of the built tile that the chip depends on.
 
-Figures name the run that produced them (runs/). The base's figures come from run 012, whose
-fixed database gave SIGNOFF PASS, and revision A's from run 014. Revision B
+Figures name the run that produced them (runs/). The base's figures come from run 017, one
+``make signoff`` from an empty build folder whose fixed database gave SIGNOFF
+PASS (the same figures as run 012 on the byte-identical database of run
+011), and revision A's from run 014. Revision B
 has no finished database yet (README, Status), so this note gives no measured
 figure for it. Every figure
 that involves the SRAM macros rests on the kit's typical-only timing view and
@@ -20,8 +22,9 @@ Hand-off
 --------
 
 ``make signoff`` is to build the base and both revisions from a clean
-checkout; so far the base (runs 011 and 012) and revision A (run 014) were
-finished, each in a build folder kept from earlier runs. ``make views`` then writes
+checkout; so far the base was built that way alone (run 017,
+``REVISIONS=``), and revision A (run 014) was finished in a build folder kept
+from earlier runs. ``make views`` then writes
 the hand-off of one revision into a folder of its own (``make views-all``
 writes all three):
 
@@ -51,8 +54,9 @@ writes all three):
 
 The build folder also holds the routed database (``6_final.odb``) of each
 revision and the flow's timing, IR and congestion reports of every stage. In
-run 012 ``make views`` wrote all nine files for the fixed base in 565 s, and
-in run 014 those of revision A in 578 s; the models' clock-to-output of
+run 017 ``make views`` wrote all nine files for the fixed base in 758 s
+(565 s in run 012 on the machine of that day), and in run 014 those of
+revision A in 578 s; in runs 012 and 014 the models' clock-to-output of
 ``lane_out0_valid`` at the smallest load, clock latency included, is 861 ps
 (SS), 655 ps (TT) and 536 ps (FF) in both.
 
@@ -89,7 +93,7 @@ the north band. The chip's clock tree must deliver each clock to the pin with
 the latency below subtracted, so that the tile's registers see the clock at
 the chip's common arrival.
 
-.. list-table:: Clock arrival at the registers of the fixed base (run 012, ``make clock-report``, extracted wires)
+.. list-table:: Clock arrival at the registers of the fixed base (run 017, ``make clock-report``, extracted wires)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -170,7 +174,7 @@ of its flop count; the test program takes the chain lengths from the scan
 shift simulation below, which passes through every chain of each revision's
 netlist.
 
-.. list-table:: Scan chains of the fixed base (run 012, ``make check-layout``)
+.. list-table:: Scan chains of the fixed base (run 017, ``make check-layout``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -188,8 +192,10 @@ netlist.
      - ``ring_clk``
 
 Revision A adds no flop. Revision B adds its five flag registers to chains of
-``clk``, one flop each; ``make check-layout`` on revision B's database prints
-the lengths that its test program must use.
+``clk``, each before a different free-running flop of its ALU (a trial of the
+ECO script, runs/016). Whether the five land in five different chains is not
+yet known, since revision B has not been built; ``make check-layout`` on its
+database prints the lengths that its test program must use.
 
 
 Revisions
@@ -219,8 +225,8 @@ Revisions
        reset; a saturation in the cycle of a clear sets the flag (Interface,
        Address map). The patch is 118 cells
        (eco/eco_b/saturation_flags.sv synthesized alone). Pins and macros are unchanged; the five
-       flag registers are new sinks on existing clock leaves and lengthen five
-       scan chains by one flop each. Not built yet: the first build (run 014)
+       flag registers are new sinks on existing clock leaves and join existing
+       scan chains, each before a different free-running flop (runs/016). Not built yet: the first build (run 014)
        left the patch's bus ports unconnected, which the corrected ECO
        scripts now prevent.
 
