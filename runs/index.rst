@@ -451,3 +451,63 @@ something are beside this file.
      - 0
      - 10,274
      - 014
+   * - 015
+     - The base from an empty build folder (commit a53056b); databases identical to run 011's to global route; lost in detailed routing pass 1 when the machine was restarted
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 017
+   * - 016a
+     - Trial of flow/eco_b.tcl on run 014's revision A, each placed flag excluded as a scan neighbour: 150 cells added, 0 moved; not routed
+     - ECO placement
+     - +134.2
+     - 
+     - +3.6
+     - 
+     - 
+     - 
+     - 016
+   * - 016b
+     - signoff run --release on run 014's revision A: passed through the gate-level bench, stopped before drc; no verdict
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 016
+   * - 017a
+     - The base from an empty build folder (commit 412afb5, new machine): databases identical to run 011's through detailed routing (3 h 39 min)
+     - final report
+     - +19.3
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - 
+     - 017
+   * - 017b
+     - Fix stage of 017a: 7 slew buffers, 1 hold buffer, two rounds, as in run 012
+     - fix
+     - +20.3
+     - 0
+     - +7.1
+     - 
+     - 
+     - 
+     - 017
+   * - 017c
+     - Sign-off of 017b inside make signoff: SIGNOFF PASS, 28 passed (lock not applicable from the clone); own checks pass
+     - sign-off
+     - +23.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,264
+     - 017

@@ -113,7 +113,13 @@ echo "signoff.sh: own checks passed: ${passed[*]:-none}"
 echo "signoff.sh: own checks open in signoff/pending: ${open[*]:-none}"
 echo "signoff.sh: own checks failed: ${failed[*]:-none}"
 status=0
-for label in base eco_a eco_b; do
+# Judge each revision that this run signed off or was to build: with
+# REVISIONS= only the base (run 017 counted the unbuilt revisions as missing)
+expected=(base)
+for revision in ${REVISIONS-a b}; do
+    expected+=("eco_$revision")
+done
+for label in "${expected[@]}"; do
     verdict="${verdicts[$label]:-MISSING}"
     echo "signoff.sh: $label: signoff verdict $verdict"
     if [ "$verdict" != "PASS" ] && [ "$verdict" != "OPEN" ]; then

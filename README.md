@@ -11,38 +11,41 @@ clock loads programs and tables and reads status.
 
 <img src="doc/images/routed.png" alt="Routed tile" width="120">
 
-The routed tile, north up (`make picture`, scripts/gds_picture.py, on the fixed GDS of run 012):
+The routed tile, north up (`make picture`, scripts/gds_picture.py, on the fixed GDS of run 017):
 M3 to M5 in blues, M6 orange, M7 red and the M9 supply straps grey. The M7
 supply straps stand every 10.8 um among the M7 wire over the middle of the
 tile, and the SRAM columns lie along the long edges.
 
 ## Targets and results
 
-Figures come from run 012 (records in runs/): the flow of commit adf6f33
-from an empty build folder through the final report (run 011), then the fix
-stage of commit a47e622 and the whole `signoff run signoff/alu_tile.toml` on
-its fixed database, which gave **SIGNOFF PASS**, as did the same run with
-`--release`. Timing uses wires extracted
-from the routed database. The SRAM macros have only a typical timing view and
-no power model, so every timing, power and IR figure that involves them is an
+Figures of the base come from run 017 (records in runs/): one `make signoff
+FLOW_THREADS=12 THREADS=5 REVISIONS=` of commit 412afb5, from a fresh clone
+and an empty build folder, which built every stage to GDS, ran the fix stage,
+gave **SIGNOFF PASS** with `signoff run signoff/alu_tile.toml`, and passed the
+project's own checks (the make's exit status: see Status). Its databases are identical, byte for byte, to those of
+run 011 up to detailed routing, and the sign-off figures equal those of run
+012 on run 011's fixed database. Timing uses wires extracted from the routed
+database. The SRAM macros have only a typical timing view and no power
+model, so every timing, power and IR figure that involves them is an
 estimate. Revision A's figures come from run 014: the fix stage and ECO A
 with the scripts of commit 7f5e7be on run 011's base, and `signoff run
-signoff/alu_tile_eco_a.toml --record` from its patched copy (**SIGNOFF PASS**).
-Revision B is not built (see Status), so the table has no column for it.
+signoff/alu_tile_eco_a.toml --record` from its patched copy (**SIGNOFF
+PASS**). Revision B is not built (see Status), so the table has no column for
+it.
 
-| Target | Specification | Base, fixed (run 012) | Revision A (run 014) |
+| Target | Specification | Base, fixed (run 017) | Revision A (run 014) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 29 checks passed, 5 not applicable (frozen, antenna, rebuilt, levels, faults) | PASS: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record |
+| Sign-off verdict | SIGNOFF PASS | PASS: 28 passed; not applicable: lock (the run's clone lay outside the checkout; `--only lock` in the checkout passes), frozen, antenna, rebuilt, levels, faults | PASS: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record |
 | Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps |
 | Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps |
 | EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) | spent by ECO A: its result registers carry the ordinary 30 ps of uncertainty, and the worst setup path above is the base's |
-| Slew, capacitance, fanout | within Liberty's limits | pass (run 011's one slew pin was repaired by the fix stage) | pass (the fix stage found no slew, setup or hold repair to make) |
+| Slew, capacitance, fanout | within Liberty's limits | pass (the fix stage repairs the one slew pin that the routed database has, runs/011) | pass (the fix stage found no slew, setup or hold repair to make) |
 | Standard cells | about 50,000 (an estimate) | 67,458 synthesized, 71,484 placed (10,264 um2) | 67,528 synthesized from revision A's RTL; ECO A added 100 cells and moved 0 of 71,584 placed |
 | `TABLE_DEPTH` | 4 to 16 | 10, set by the FFT-256 program's 10 address generation entries (run 001) | 10 |
 | Outline | 4:1 at 46% starting utilization, die at most 31,200 um2 | die 88.02 x 352.08 um (30,990 um2), core 85.32 x 349.38 um, 45.99% | unchanged (frozen check passes) |
 | Final utilization | (no limit) | 47.9% with taps | 47.9% with taps |
 | SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) |
-| Global-route overflow | none | 0, 25.0% of the tracks used (run 011) | (the ECO routes its 200 nets and 21 released ones, runs/014) |
+| Global-route overflow | none | 0, 25.0% of the tracks used | (the ECO routes its 200 nets and 21 released ones, runs/014) |
 | Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias | routing check passes; 508 mm of wire and 793,454 vias |
 | DRC | no violation | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows |
 | LVS | match | passes | passes |
@@ -63,18 +66,18 @@ Revision B is not built (see Status), so the table has no column for it.
 
 ## Status
 
-**The base tile is signed off**: `signoff run signoff/alu_tile.toml` on the
-fixed database of run 012 gave SIGNOFF PASS, and the project's own checks
-passed on the same database (four-state reset, check-layout, scan shift, clock
-reports at SS and FF, EX5 reserve). signoff/pending is empty. Its stages up to
-the final report are run 011's, built from an empty folder by the flow of
-commit adf6f33, which has not changed since; the fix stage was run again on
-them in runs 012 and 014 with the same result, figure for figure. **The one
-`make signoff` from an empty build folder has not been completed**: run 013
-(commit 8db4a11) reproduced run 011's databases byte for byte up to the clock
-tree, but the kernel's out-of-memory killer stopped its detailed routing
-after 2 hours 38 minutes, when revision A's runs shared the machine (the
-router needs 32 of the 48 GB).
+**The base tile is signed off**: one `make signoff` of commit 412afb5 from
+an empty build folder (run 017) built the tile, ran the fix stage and gave
+SIGNOFF PASS with `signoff run signoff/alu_tile.toml`, and the project's own
+checks passed on the same database (four-state reset, scan shift,
+check-layout, clock reports at SS and FF, EX5 reserve). signoff/pending is
+empty. The run reproduced run 011's databases byte for byte up to detailed
+routing and the figures of run 012's sign-off. The make itself ended with an
+error, because its last step counted the verdicts of the two revisions that
+`REVISIONS=` leaves out as missing; that step is corrected (runs/017) and the
+run was not repeated. It took 6 hours 12 minutes on this machine, of which
+3 hours 39 minutes were detailed routing on 12 threads (9,589 s in run 011 on
+the machine of that day).
 
 **Revision A is signed off**: `signoff run signoff/alu_tile_eco_a.toml
 --record` from its patched copy gave SIGNOFF PASS on run 014's database (28
@@ -92,19 +95,34 @@ sign-off run of revision A failed only the record check, for want of a row
 in runs/signoff.csv, which the `--record` run wrote. `--release` was not run
 on revision A.
 
+**Revision A has not been rebuilt with the current ECO scripts.** The
+shared ECO library changed after run 014 (commit 3076be0: the patch's
+top-level port bits keep their names, and a touched net without a driver or
+a load stops the script); revision A's build and sign-off above used the
+scripts of commit 7f5e7be.
+
 **Revision B is not built.** Its first build (run 014) connected none of its
 patch's bus ports: the ECO scripts' flattening renamed every port bit of a
 patch module that has all its cells at the top (ECO B's), so 79 nets had no
 driver or no load, and its routing stopped on a net without a wire. The
 flattening is corrected, and the ECO scripts now stop on any touched net
-without a driver or a load (`eco_check_nets`, seen to fail on that patch);
-revision B has not been built again.
+without a driver or a load (`eco_check_nets`, seen to fail on that patch).
+A trial of flow/eco_b.tcl on run 011's revision A (not a build; runs/016)
+then showed flag 4 entering its chain right before flag 3, because the
+search for a flag's scan neighbour found the flag placed just before;
+commit 412afb5 excludes placed flags, and the trial then put each flag before
+a different functional flop. Revision B has not been built again, so
+whether its five flags lengthen five different chains is not yet known.
 
-**Release 1.0 has not been made.** From the times of runs 011 to 014, one
-`make signoff` of all three from an empty folder needs about 7 hours on this
-machine (about 3.5 for the base to its final report, 0.5 for its fix stage,
-over an hour for each revision, whose ECO routing took five rounds, and the
-revisions' sign-off runs); it has not been run.
+**Release 1.0 has not been made.** Run 017 measured the base alone at
+6 hours 12 minutes on this machine, detailed routing 3 hours 39 minutes of it; with
+each revision's ECO (78 minutes for revision A in run 014, of which 49 were
+routing rounds) and its sign-off, one `make signoff` of all three from an
+empty folder needs about 8.5 hours here, more than a working session on this
+machine. It has not been run. The places where it can get shorter are the
+base's detailed routing (its first three passes take 2 hours 35 minutes),
+the ECO routing rounds (each round's check of the saved database takes about
+6.5 minutes for 15 tiles), and the order of the sign-off runs.
 
 Closed at this commit:
 
@@ -113,7 +131,8 @@ Closed at this commit:
 - The full-size RTL, frozen at commit 7edea9e and changed after freeze for the
   reasons in doc/spec.rst (RTL freeze).
 - Timing at every corner in both modes, slew, IR drop, DRC, routing and every
-  other sign-off check on the base (run 012).
+  other sign-off check on the base (run 017, one `make signoff` from an
+  empty build folder).
 - The power grid with straps on every layer from M5 to M9, each pair of
   layers joined at its own cut pitch (doc/spec.rst, Power grid).
 - The fix stage inside `make fix` and `make signoff`: it repairs slew, setup
@@ -136,8 +155,6 @@ Closed at this commit:
 
 Open:
 
-- The base's one `make signoff` from an empty build folder (run 013 stopped,
-  above). It needs the machine's memory to itself during detailed routing.
 - Revision B: build and sign-off with the corrected ECO scripts.
 - Release 1.0 and `signoff run --release` on the revisions. The release run
   takes about 7 hours; the base's detailed routing (153 minutes on 12
@@ -160,7 +177,8 @@ Open:
   checks do not report. They were not examined.
 - The clk registers spread over 113 ps at SS and the tree needed 1,646 hold
   buffers, against the aims of 60 ps and 1,000 (runs/011).
-- Detailed routing took 153 minutes on 12 threads (run 011).
+- Detailed routing took 153 minutes on 12 threads in run 011 and 219 minutes
+  in run 017 on this machine, with the same passes and the same result.
 - The clk trunk has double spacing at the default width and runs from M4 up,
   where the plan names double width on M6 and M7 (run 008).
 - The DRC deck runs on 65 of the 324 windows of 10 um. That is the sign-off
