@@ -11,9 +11,11 @@ repeat them but gives the figures of the built tile that the chip depends on.
 Figures name the run that produced them (runs/). The base's figures come from run 017, one
 ``make signoff`` from an empty build folder whose fixed database gave SIGNOFF
 PASS (the same figures as run 012 on the byte-identical database of run
-011), and revision A's from run 014. Revision B
-has no finished database yet (README, Status), so this note gives no measured
-figure for it. Every figure
+011, and again with the release bars in run 018), and revision A's from run
+018, where it was built with the ECO scripts of commit bd9e11b and passed the
+release bars. Revision B
+has no finished database yet: its ECO routing did not converge in run 018
+(README, Status), so this note gives no measured figure for it. Every figure
 that involves the SRAM macros rests on the kit's typical-only timing view and
 on their stated power, and is an estimate (last section).
 
@@ -23,8 +25,8 @@ Hand-off
 
 ``make signoff`` is to build the base and both revisions from a clean
 checkout; so far the base was built that way alone (run 017,
-``REVISIONS=``), and revision A (run 014) was finished in a build folder kept
-from earlier runs. ``make views`` then writes
+``REVISIONS=``), and revision A was built by the same make in run 018 on the
+base's stages kept from run 017. ``make views`` then writes
 the hand-off of one revision into a folder of its own (``make views-all``
 writes all three):
 
@@ -55,8 +57,8 @@ writes all three):
 The build folder also holds the routed database (``6_final.odb``) of each
 revision and the flow's timing, IR and congestion reports of every stage. In
 run 017 ``make views`` wrote all nine files for the fixed base in 758 s
-(565 s in run 012 on the machine of that day), and in run 014 those of
-revision A in 578 s; in runs 012 and 014 the models' clock-to-output of
+(565 s in run 012 on the machine of that day), and in run 018 those of
+revision A in 658 s; in runs 012 and 014 the models' clock-to-output of
 ``lane_out0_valid`` at the smallest load, clock latency included, is 861 ps
 (SS), 655 ps (TT) and 536 ps (FF) in both.
 
@@ -81,7 +83,7 @@ feeds them from above; the tile needs no ring of its own. The static drop of
 the tile's own grid, fed at every M9 strap, is 0.71% (5.0 mV) on VSS and 0.57% (4.0 mV) on VDD of the 2% budget
 per rail at the FFT workload's power, which leaves the rest of the budget to
 the chip's grid down to the M9 straps. Revision A's drop is the same, 0.71%
-(5.0 mV) on the worse rail (run 014); revision B's has not been measured.
+(5.0 mV) on the worse rail (run 018); revision B's has not been measured.
 
 
 Clocks and port budgets
@@ -191,11 +193,13 @@ netlist.
      - 117
      - ``ring_clk``
 
-Revision A adds no flop. Revision B adds its five flag registers to chains of
-``clk``, each before a different free-running flop of its ALU (a trial of the
-ECO script, runs/016). Whether the five land in five different chains is not
-yet known, since revision B has not been built; ``make check-layout`` on its
-database prints the lengths that its test program must use.
+Revision A adds no flop; ``make check-layout`` finds the same 16 chains on
+its database (run 018). Revision B adds its five flag registers to chains of
+``clk``, each before a different free-running flop (the ECO script in run
+018, whose routing then did not converge). Whether the five land in five
+different chains is not yet known, since revision B has not been built;
+``make check-layout`` on its database prints the lengths that its test
+program must use.
 
 
 Revisions
@@ -215,9 +219,10 @@ Revisions
        half to even instead of half up (Interface, ALU function table). A
        patch of 20 cells in each ALU (100 in all) drives the carry-in of each
        ALU's rounding increment. Pins, macros and the clock tree are unchanged.
-       Run 014: 100 cells added, none moved, SIGNOFF PASS; worst setup
-       +23.1 ps at SS and worst hold +8.7 ps at FF, as in the base; the
-       patch's own paths had 107.9 ps of setup slack before routing.
+       Run 018: 100 cells added, none moved, SIGNOFF PASS with the release
+       bars; worst setup +23.1 ps at SS and worst hold +8.7 ps at FF, as in
+       the base; the patch's own paths had 107.9 ps of setup slack before
+       routing.
    * - B
      - ECO B on revision A: a sticky saturation flag for each ALU, read at
        0x0404 (bits 4 to 0) and as status bit 7, set when its ALU clamps a
@@ -226,9 +231,10 @@ Revisions
        Address map). The patch is 118 cells
        (eco/eco_b/saturation_flags.sv synthesized alone). Pins and macros are unchanged; the five
        flag registers are new sinks on existing clock leaves and join existing
-       scan chains, each before a different free-running flop (runs/016). Not built yet: the first build (run 014)
-       left the patch's bus ports unconnected, which the corrected ECO
-       scripts now prevent.
+       scan chains, each before a different free-running flop (run 018).
+       Not built yet: in run 018 the ECO added 150 cells (118 of the patch,
+       32 hold buffers) and moved none, and the routing of its 242 nets did
+       not converge in five rounds (runs/018).
 
 
 Figures that rest on estimates

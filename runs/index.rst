@@ -511,3 +511,53 @@ something are beside this file.
      - 0
      - 10,264
      - 017
+   * - 018a
+     - Release attempt: make signoff on run 017's kept base stages; the command refused --release with --record, so the sign-off runs went by hand
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 018
+   * - 018b
+     - Base, signoff run --release on the fixed database: SIGNOFF PASS, 28 passed; own checks pass
+     - sign-off
+     - +23.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,264
+     - 018
+   * - 018c
+     - Revision A with the current ECO scripts: 100 cells added, 0 moved; routing rounds 11, 13, 1, 1, 0 markers; fix stage changed nothing
+     - ECO
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,274
+     - 018
+   * - 018d
+     - Revision A, signoff run --release from its patched copy: SIGNOFF PASS, 29 passed; own checks pass; views in 658 s
+     - sign-off
+     - +23.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 10,274
+     - 018
+   * - 018e
+     - Revision B: 150 cells added, 0 moved; routing of 242 nets not converged after 5 rounds (27, 6, 5, 8 markers against held nets)
+     - ECO
+     - 
+     - 
+     - 
+     - 
+     - 8
+     - 
+     - 018

@@ -38,12 +38,19 @@ own_check() {
 # Run the sign-off command on one revision, in the background
 # Usage: signoff_revision LABEL FOLDER CONFIG; its output goes to
 # build/signoff-own/signoff_LABEL.log and its verdict is read after the wait.
-# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv.
+# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv, or --release,
+# which applies the release bars. The command takes the two only in runs of
+# their own ("CI and releases compare figures with the record"), so a revision
+# first signed off here needs a --record run, its rows committed, before its
+# --release run (run 018).
 declare -A verdicts folders configs
 signoff_revision() {
     local label="$1" folder="$2" config="$3"
     folders[$label]="$folder"
     configs[$label]="$config"
+    # A run that stops before it empties its folder leaves an older report
+    # behind, whose verdict must not be read as this run's (run 018)
+    rm -f "$folder/build/signoff/$(basename "$config" .toml)/report.json"
     echo "signoff.sh: $label: signoff run $config -j $threads ${SIGNOFF_ARGS:-} (in $folder)"
     (cd "$folder" && signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-}) \
         > "build/signoff-own/signoff_$label.log" 2>&1 &

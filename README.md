@@ -27,15 +27,18 @@ run 011 up to detailed routing, and the sign-off figures equal those of run
 012 on run 011's fixed database. Timing uses wires extracted from the routed
 database. The SRAM macros have only a typical timing view and no power
 model, so every timing, power and IR figure that involves them is an
-estimate. Revision A's figures come from run 014: the fix stage and ECO A
-with the scripts of commit 7f5e7be on run 011's base, and `signoff run
-signoff/alu_tile_eco_a.toml --record` from its patched copy (**SIGNOFF
-PASS**). Revision B is not built (see Status), so the table has no column for
-it.
+estimate. Run 018 (commit bd9e11b, a fresh clone whose build folder kept
+run 017's base stages by their content hashes) signed off the base again with
+`signoff run signoff/alu_tile.toml --release` (**SIGNOFF PASS**, the same
+figures), and built revision A on the fixed base with the ECO scripts of that
+commit; its column comes from `signoff run signoff/alu_tile_eco_a.toml
+--release` on that build (**SIGNOFF PASS**). Revision B is not built: its
+routing rounds did not converge in run 018 (see Status), so the table has no
+column for it.
 
-| Target | Specification | Base, fixed (run 017) | Revision A (run 014) |
+| Target | Specification | Base, fixed (runs 017 and 018) | Revision A (run 018) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 28 passed; not applicable: lock (the run's clone lay outside the checkout; `--only lock` in the checkout passes), frozen, antenna, rebuilt, levels, faults | PASS: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record |
+| Sign-off verdict | SIGNOFF PASS | PASS in run 017 and with `--release` in run 018: 28 passed; not applicable: lock (the runs' clones lay outside the checkout; `--only lock` in the checkout passes), frozen, antenna, rebuilt, levels, faults | PASS with `--release`: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults |
 | Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps |
 | Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps |
 | EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) | spent by ECO A: its result registers carry the ordinary 30 ps of uncertainty, and the worst setup path above is the base's |
@@ -45,7 +48,7 @@ it.
 | Outline | 4:1 at 46% starting utilization, die at most 31,200 um2 | die 88.02 x 352.08 um (30,990 um2), core 85.32 x 349.38 um, 45.99% | unchanged (frozen check passes) |
 | Final utilization | (no limit) | 47.9% with taps | 47.9% with taps |
 | SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) |
-| Global-route overflow | none | 0, 25.0% of the tracks used | (the ECO routes its 200 nets and 21 released ones, runs/014) |
+| Global-route overflow | none | 0, 25.0% of the tracks used | (the ECO routes its 200 nets and 21 released ones, runs/018) |
 | Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias | routing check passes; 508 mm of wire and 793,454 vias |
 | DRC | no violation | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows |
 | LVS | match | passes | passes |
@@ -79,50 +82,42 @@ run was not repeated. It took 6 hours 12 minutes on this machine, of which
 3 hours 39 minutes were detailed routing on 12 threads (9,589 s in run 011 on
 the machine of that day).
 
-**Revision A is signed off**: `signoff run signoff/alu_tile_eco_a.toml
---record` from its patched copy gave SIGNOFF PASS on run 014's database (28
-passed; not applicable: lock, antenna, rebuilt, levels, faults, record), and
-the project's own checks passed on it (four-state reset on its RTL,
-check-layout, clock reports at SS and FF, scan shift). ECO A added 100 cells
-and moved none; equivalence against revision A's RTL passes; its worst setup
-slack is +23.1 ps at SS and its worst hold slack +8.7 ps at FF. Its views
-are in build/views/eco_a (578 s). Its routing needed five rounds, and make
-stopped in round 3 because a script was edited while it ran, so the rest of
-its recipe was run by hand with the committed scripts (runs/014). The lock
-check is not applicable from the patched copy, which lies outside the
-checkout; the base's runs compare the same, unchanged limits file. The first
-sign-off run of revision A failed only the record check, for want of a row
-in runs/signoff.csv, which the `--record` run wrote. `--release` was not run
-on revision A.
+**Revision A is signed off**, with the release bars: in run 018, `make
+eco-a` built it on the fixed base with the ECO scripts of commit bd9e11b, and
+`signoff run signoff/alu_tile_eco_a.toml --release` from its patched copy
+gave SIGNOFF PASS (29 passed; not applicable: lock, antenna, rebuilt,
+levels, faults). ECO A added 100 cells and moved none; equivalence against
+revision A's RTL passes; its worst setup slack is +23.1 ps at SS and its
+worst hold slack +8.7 ps at FF; its IR drop is 0.71% (5.0 mV). The figures
+equal run 014's, which used the scripts of commit 7f5e7be. The make's
+project checks passed on it (four-state reset on its RTL, scan shift with every SRAM held, check-layout with the same 16 chains, clock reports at SS and FF). `make views VIEWS_REVISION=eco_a`
+wrote its views in 658 s. The lock check is not applicable from the patched
+copy, which lies outside the checkout; the base's runs compare the same,
+unchanged limits file.
 
-**Revision A has not been rebuilt with the current ECO scripts.** The
-shared ECO library changed after run 014 (commit 3076be0: the patch's
-top-level port bits keep their names, and a touched net without a driver or
-a load stops the script); revision A's build and sign-off above used the
-scripts of commit 7f5e7be.
+**Revision B is not built.** In run 018 the ECO script placed its five flags
+before five different free-running flops and added 150 cells (118 of the
+patch, 32 hold buffers), moving none, with +134.2 ps setup and +3.6 ps hold
+slack on the patch's paths before routing. The routing of its 242 touched
+nets did not converge in the five rounds that make allows: the router's
+check of the saved database found 27, 6, 5 and 8 markers against held nets
+after rounds 2 to 5. Each round's markers lie on the held nets that the round
+before released and routed again along their whole length, because the
+routing session holds every other net as special wiring, against which the
+router does not apply end-of-line and corner rules (runs/018). A sixth
+round, run by hand, again left 8 markers, on the nets that round 5 released,
+and the run was stopped.
+Revision B therefore has no sign-off run, no own checks and no views, and
+whether its five flags lengthen five different chains is still not known.
 
-**Revision B is not built.** Its first build (run 014) connected none of its
-patch's bus ports: the ECO scripts' flattening renamed every port bit of a
-patch module that has all its cells at the top (ECO B's), so 79 nets had no
-driver or no load, and its routing stopped on a net without a wire. The
-flattening is corrected, and the ECO scripts now stop on any touched net
-without a driver or a load (`eco_check_nets`, seen to fail on that patch).
-A trial of flow/eco_b.tcl on run 011's revision A (not a build; runs/016)
-then showed flag 4 entering its chain right before flag 3, because the
-search for a flag's scan neighbour found the flag placed just before;
-commit 412afb5 excludes placed flags, and the trial then put each flag before
-a different functional flop. Revision B has not been built again, so
-whether its five flags lengthen five different chains is not yet known.
-
-**Release 1.0 has not been made.** Run 017 measured the base alone at
-6 hours 12 minutes on this machine, detailed routing 3 hours 39 minutes of it; with
-each revision's ECO (78 minutes for revision A in run 014, of which 49 were
-routing rounds) and its sign-off, one `make signoff` of all three from an
-empty folder needs about 8.5 hours here, more than a working session on this
-machine. It has not been run. The places where it can get shorter are the
-base's detailed routing (its first three passes take 2 hours 35 minutes),
-the ECO routing rounds (each round's check of the saved database takes about
-6.5 minutes for 15 tiles), and the order of the sign-off runs.
+**Release 1.0 has not been made.** The base and revision A pass the release
+bars; revision B is not built. One `make signoff` of all three from an empty
+folder would take about 8.5 hours on this machine (the base alone took 6
+hours 12 minutes in run 017, of which 3 hours 39 minutes were detailed
+routing), more than a working session, and run 018 kept the base's stages of
+run 017 instead. The sign-off command takes `--release` and `--record` only
+in separate runs, so revision B, once built, needs a `--record` run and its
+rows in runs/signoff.csv before its `--release` run.
 
 Closed at this commit:
 
@@ -155,15 +150,18 @@ Closed at this commit:
 
 Open:
 
-- Revision B: build and sign-off with the corrected ECO scripts.
-- Release 1.0 and `signoff run --release` on the revisions. The release run
-  takes about 7 hours; the base's detailed routing (153 minutes on 12
-  threads) and the ECOs' routing rounds are where it can get shorter.
+- Revision B: its ECO routing does not converge (run 018), so it is not
+  built, signed off or handed off.
+- Release 1.0: not made. `signoff run --release` passes on the base and on
+  revision A (run 018); one `make signoff` of all three from an empty build
+  folder takes about 8.5 hours here.
 - ECO routing converges slowly: the routing session holds every other net as
   special wiring, where the router does not apply end-of-line and corner
   rules, so the router's check of the saved database finds markers against
   held nets, and each round that releases them finds one more against a new
-  neighbour (ECO A: 11, 13, 1, 1 and 0 markers in five rounds, runs/014). A
+  neighbour (ECO A: 11, 13, 1, 1 and 0 markers in five rounds, runs/014 and
+  runs/018; ECO B: 9, then 27, 6, 5, 8 and, by hand, 8, not converged,
+  runs/018). A
   trial that kept the routed nets out of each marker by an obstruction
   instead (not in main) needed the same rounds, since most markers lie at
   cell pins on M2, where an obstruction would take the pin's access.
@@ -208,7 +206,7 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-test, test cases, four-state reset check, testbench with coverage and mutants, synthesis through placement, early sign-off and the floorplan check |
-| `make signoff` | The flow from a clean build to GDS and the fix stage, revisions A and B each with its fix stage, the three `signoff run`s side by side (base on the fixed database, each revision from its patched copy), and the project's own checks on all three; `REVISIONS=` signs off the base alone, `FLOW_THREADS` (12 for the recorded runs) and `ECO_THREADS` (8) pin the flow's threads |
+| `make signoff` | The flow from a clean build to GDS and the fix stage, revisions A and B each with its fix stage, the three `signoff run`s side by side (base on the fixed database, each revision from its patched copy), and the project's own checks on all three; `REVISIONS=` signs off the base alone, `SIGNOFF_ARGS` adds `--release` or `--record` (the command takes them only in separate runs), `FLOW_THREADS` (12 for the recorded runs) and `ECO_THREADS` (8) pin the flow's threads |
 | `make model` | Reference model self-test against numpy |
 | `make cases` | Regenerates tests/cases/ and holds it to the committed copy |
 | `make lint` | Verilator lint of the RTL |
