@@ -202,12 +202,26 @@ build folder with ``REVISIONS= SIGNOFF_ARGS="--release --record"``, the
 corrected script read the base's verdict as MISSING and exited 1, where
 the script of commit bd9e11b had read PASS.
 
+A probe of another way (not a build): the same patched database of revision
+B, with the 242 touched nets unrouted and every other net left as an
+ordinary routed net instead of held special wiring, then ``detailed_route``
+with three passes on 8 threads. The router ran track assignment over the
+whole tile (359,508 vertical and 258,828 horizontal wires) and a first pass
+over every tile, as in a full route: 10% of the pass after 3 minutes 51
+seconds with no violation, 30% after about 20 minutes with 1,028, at 12 GB.
+The probe was stopped before the pass ended, so whether the router keeps the
+untouched nets' wires, and how many of those violations lie between
+untouched nets (the router's check of the revisions already finds 131 to
+561 such markers in the ECO tiles that sign-off does not report), was not
+read. A full pass at that speed takes about an hour, against 26 minutes for
+each round of the present method.
+
 What it decided
 ---------------
 
 Release 1.0 is not made. The base and revision A pass the release bars
-(SIGNOFF PASS with ``--release``), revision A now with the scripts of this
-commit. Revision B's routing rounds do not converge, and the release waits on
+(SIGNOFF PASS with ``--release``), revision A now with the scripts of
+commit bd9e11b. Revision B's routing rounds do not converge, and the release waits on
 an ECO routing method that does not move a released net's whole route: for
 example, routing a released net again only inside the tiles of its marker
 with the rest of its wire held, or letting the router see the held wires as

@@ -561,3 +561,13 @@ something are beside this file.
      - 8
      - 
      - 018
+   * - 018f
+     - Probe, not a build: ECO B's nets routed with every other net as an ordinary routed net; the router's first pass covers the whole tile (30% in about 20 min, 1,028 violations); stopped
+     - probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 018

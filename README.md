@@ -164,7 +164,9 @@ Open:
   runs/018). A
   trial that kept the routed nets out of each marker by an obstruction
   instead (not in main) needed the same rounds, since most markers lie at
-  cell pins on M2, where an obstruction would take the pin's access.
+  cell pins on M2, where an obstruction would take the pin's access. A probe
+  that left the other nets as ordinary routed nets made the router start a
+  pass over the whole tile, about an hour long (runs/018).
 - One marker of ECO A lies between two of its own patch nets (an end-of-line
   keep-out of zero width on M2 at two pins of one cell): the router's
   checker reports it, the routing session reported none, and the sign-off
