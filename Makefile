@@ -59,6 +59,6 @@ picture:
 
 help:
 	@echo "targets: model cases lint bench function fourstate synth floorplan place cts grt route finish"
-	@echo "         fix early check-floorplan check-layout clock-report scan-shift views picture ci signoff"
+	@echo "         fix early check-floorplan check-layout clock-report scan-shift views views-update picture ci signoff"
 	@echo "         eco-a-source eco-a-model eco-a-bench eco-a-synth eco-a-patch eco-a"
 	@echo "         eco-b-source eco-b-model eco-b-bench"

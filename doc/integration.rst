@@ -26,33 +26,68 @@ Hand-off
 ``make signoff`` is to build the base and both revisions from a clean
 checkout; so far the base was built that way alone (run 017,
 ``REVISIONS=``), and revision A was built by the same make in run 018 on the
-base's stages kept from run 017. ``make views`` then writes
-the hand-off of one revision into a folder of its own (``make views-all``
-writes all three):
+base's stages kept from run 017. ``make views VIEWS_REVISION=fixed`` (or
+``eco_a``, ``eco_b``) then writes the hand-off of one revision into
+``build/views/REVISION`` (``make views-all`` writes all three). The abstract
+views that you take into the chip are also kept in the checkout, in
+``views/fixed`` for the base and ``views/eco_a`` and ``views/eco_b`` for the
+revisions:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 60 16
 
    * - File
      - Contents
+     - In the checkout
    * - ``alu_tile.gds``
      - Layout, with the SRAM and standard cell layouts merged in
+     - no
    * - ``alu_tile.lef``
      - Abstract (``write_abstract_lef -bloat_occupied_layers``): outline,
        signal pins on M5, supply pins on M9, occupied layers as obstructions
+     - yes
    * - ``alu_tile.v``
      - Netlist of the routed database, with taps, fill and decaps left out
+     - no
    * - ``alu_tile.spef``
      - Parasitics extracted from the routed database. The kit has one set of
        extraction rules, so the one SPEF serves the slow, typical and fast
        corners alike; it is written once and not once per corner.
+     - no
    * - ``alu_tile_func.sdc``, ``alu_tile_shift.sdc``
      - Constraints of each mode, with the propagated clock
+     - yes
    * - ``alu_tile_slow.lib``, ``alu_tile_typ.lib``, ``alu_tile_fast.lib``
      - Timing models at SS, TT and FF, each written in a session of its own
        with one corner loaded, from constraints without a driving cell on the
        clock ports
+     - yes
+
+Each committed view begins with a header that names its revision and its
+generator (``make views``, scripts/views.mk and flow/views.tcl). The header
+holds no date and no build folder, and the SRAM derates in the SDC files are
+written once each and in sorted order, because ``write_sdc`` lists them in an
+order that changes from run to run. A rebuilt view can therefore equal the committed
+one. The sign-off configuration of each revision names its six files in
+``[[rebuilt]]`` tables, and every sign-off run holds them to the ones in
+``build/views/REVISION``: the LEF and SDC files must be equal, and the
+Liberty figures must agree within 1% or 0.5 ps. ``make signoff`` builds the
+views of each revision before its sign-off run for that reason. A revision is
+signed off from its patched copy in ``build/eco_a/src`` or
+``build/eco_b/src``, which holds the committed views because the copy is
+made from the checkout.
+
+After a change that moves a view, run ``make views`` for that revision, then
+``make views-update`` with the same ``VIEWS_REVISION``, which copies the six
+files into ``views/REVISION``, and commit them. The GDS, the netlist, the
+SPEF and the routed databases stay in the build folder.
+
+The views in ``views/fixed`` were written from run 017's fixed database, and
+those in ``views/eco_a`` from revision A's database of run 018. Revision B
+has no database yet, so ``views/eco_b`` does not exist, and revision B's
+sign-off fails its rebuilt check until revision B is built and its views
+are committed.
 
 The build folder also holds the routed database (``6_final.odb``) of each
 revision and the flow's timing, IR and congestion reports of every stage. In

@@ -35,9 +35,13 @@ own_check() {
     fi
 }
 
-# Run the sign-off command on one revision, in the background
-# Usage: signoff_revision LABEL FOLDER CONFIG; its output goes to
-# build/signoff-own/signoff_LABEL.log and its verdict is read after the wait.
+# Build one revision's views, then run the sign-off command on it, in the background
+# Usage: signoff_revision LABEL FOLDER CONFIG VIEWS_REVISION. make views runs
+# first, because the rebuilt check holds the committed views to the ones it
+# writes. Its output goes to build/signoff-own/views_LABEL.log, the command's
+# to build/signoff-own/signoff_LABEL.log, and both results are read after
+# the wait. A failed views run still lets the command judge the rest, and its
+# rebuilt check then fails on the missing views.
 # SIGNOFF_ARGS may add --record, which renews runs/signoff.csv, or --release,
 # which applies the release bars. The command takes the two only in runs of
 # their own ("CI and releases compare figures with the record"), so a revision
@@ -45,21 +49,28 @@ own_check() {
 # --release run (run 018).
 declare -A verdicts folders configs
 signoff_revision() {
-    local label="$1" folder="$2" config="$3"
+    local label="$1" folder="$2" config="$3" views="$4"
     folders[$label]="$folder"
     configs[$label]="$config"
     # A run that stops before it empties its folder leaves an older report
     # behind, whose verdict must not be read as this run's (run 018)
-    rm -f "$folder/build/signoff/$(basename "$config" .toml)/report.json"
-    echo "signoff.sh: $label: signoff run $config -j $threads ${SIGNOFF_ARGS:-} (in $folder)"
-    (cd "$folder" && signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-}) \
-        > "build/signoff-own/signoff_$label.log" 2>&1 &
+    rm -f "$folder/build/signoff/$(basename "$config" .toml)/report.json" "build/signoff-own/views_$label.status"
+    echo "signoff.sh: $label: make views VIEWS_REVISION=$views, then signoff run $config -j $threads ${SIGNOFF_ARGS:-} (in $folder)"
+    (
+        make -s views VIEWS_REVISION="$views" FLOW_THREADS="$threads" > "build/signoff-own/views_$label.log" 2>&1
+        echo $? > "build/signoff-own/views_$label.status"
+        cd "$folder" && signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-}
+    ) > "build/signoff-own/signoff_$label.log" 2>&1 &
 }
 
-# Read a revision's verdict from its report
+# Read a revision's views result and verdict
 read_verdict() {
     local label="$1"
-    local name
+    local name views_status
+    views_status=$(cat "build/signoff-own/views_$label.status" 2>/dev/null || echo missing)
+    echo "signoff.sh: $label: make views exit $views_status, log build/signoff-own/views_$label.log"
+    tail -n 3 "build/signoff-own/views_$label.log"
+    [ "$views_status" = 0 ] || failed+=("$label:views")
     name=$(basename "${configs[$label]}" .toml)
     verdicts[$label]=$(python3 -c "import json; print(json.load(open('${folders[$label]}/build/signoff/$name/report.json'))['verdict'])" 2>/dev/null || echo MISSING)
     echo "signoff.sh: $label: verdict ${verdicts[$label]}, log build/signoff-own/signoff_$label.log"
@@ -77,13 +88,13 @@ own_checks() {
 
 results="$PWD/build/flow/results/asap7/alu_tile"
 
-# The sign-off command on the base, while revisions A and B are built, then
-# on each revision that was built, from its patched copy of the tree. A
-# revision that fails to build is a failed item and does not stop the base.
-# REVISIONS (default "a b") names the revisions to build; REVISIONS= signs
-# off the base alone. Each revision's sign-off starts as soon as it is built,
-# beside the build of the next one.
-signoff_revision base . signoff/alu_tile.toml
+# The views and the sign-off command on the base, while revisions A and B
+# are built, then on each revision that was built, the command from its
+# patched copy of the tree. A revision that fails to build is a failed item
+# and does not stop the base. REVISIONS (default "a b") names the revisions
+# to build; REVISIONS= signs off the base alone. Each revision's views and
+# sign-off start as soon as it is built, beside the build of the next one.
+signoff_revision base . signoff/alu_tile.toml fixed
 built=()
 for revision in ${REVISIONS-a b}; do
     echo "signoff.sh: make eco-$revision"
@@ -96,7 +107,7 @@ for revision in ${REVISIONS-a b}; do
         break
     fi
     if make -s "eco-$revision-source" > "build/signoff-own/eco-$revision-source.log" 2>&1; then
-        signoff_revision "eco_$revision" "build/eco_$revision/src" "signoff/alu_tile_eco_$revision.toml"
+        signoff_revision "eco_$revision" "build/eco_$revision/src" "signoff/alu_tile_eco_$revision.toml" "eco_$revision"
     else
         echo "signoff.sh: eco-$revision-source failed"
         failed+=("eco_$revision:source")

@@ -8,16 +8,16 @@ VIEWS_DATABASE ?= $(FLOW_BUILD)/results/asap7/alu_tile/$(VIEWS_REVISION)/6_final
 VIEWS_ODB       = $(abspath $(VIEWS_DATABASE))
 VIEWS_GDS       = $(basename $(VIEWS_ODB)).gds
 VIEWS_FLOW_SPEF = $(basename $(VIEWS_ODB)).spef
-VIEWS_FILES     = alu_tile.gds alu_tile.spef alu_tile.lef alu_tile.v alu_tile_func.sdc alu_tile_shift.sdc \
-                  alu_tile_slow.lib alu_tile_typ.lib alu_tile_fast.lib
+VIEWS_ABSTRACT  = alu_tile.lef alu_tile_func.sdc alu_tile_shift.sdc alu_tile_slow.lib alu_tile_typ.lib alu_tile_fast.lib
+VIEWS_FILES     = alu_tile.gds alu_tile.spef alu_tile.v $(VIEWS_ABSTRACT)
 
 # Run one step of flow/views.tcl in its own session
 # Usage: $(call views_step,STEP,LOG_NAME,SETTINGS)
 views_step = $(FLOW_MAKE) WORK_HOME=$(VIEWS_WORK) RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl \
-             RUN_LOG_NAME_STEM=views_$(2) VIEWS_STEP=$(1) VIEWS_DATABASE=$(VIEWS_ODB) \
+             RUN_LOG_NAME_STEM=views_$(2) VIEWS_STEP=$(1) VIEWS_REVISION=$(VIEWS_REVISION) VIEWS_DATABASE=$(VIEWS_ODB) \
              VIEWS_DIR=$(VIEWS_BUILD) $(3) run
 
-.PHONY: views views-all
+.PHONY: views views-all views-update
 
 # GDS, SPEF, abstract, netlist, constraints by mode and models by corner
 # The old views are removed first, so that a failed step cannot leave one
@@ -65,4 +65,18 @@ views:
 views-all:
 	@for revision in fixed eco_a eco_b; do \
 	  $(MAKE) --no-print-directory views VIEWS_REVISION=$$revision || exit 1; \
+	done
+
+# Copy one revision's abstract views into views/REVISION for commit
+# GDS, SPEF and netlist stay in the build folder. The sign-off's rebuilt
+# check holds the copies to the next make views of the same revision.
+VIEWS_KEPT = $(FLOW_PROJECT)/views/$(VIEWS_REVISION)
+views-update:
+	@for file in $(VIEWS_ABSTRACT); do \
+	  test -s $(VIEWS_BUILD)/$$file || { echo "views-update: FAIL, missing $(VIEWS_BUILD)/$$file (make views VIEWS_REVISION=$(VIEWS_REVISION) writes it)"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_KEPT)
+	@for file in $(VIEWS_ABSTRACT); do \
+	  echo "views-update: copying $$file into views/$(VIEWS_REVISION)"; \
+	  cp $(VIEWS_BUILD)/$$file $(VIEWS_KEPT)/$$file || exit 1; \
 	done

@@ -9,6 +9,31 @@ synth = "build/flow/results/asap7/alu_tile/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/alu_tile/fixed/6_final.odb"
 gds = "build/flow/results/asap7/alu_tile/fixed/6_final.gds"
 
+# Committed hand-off views, rebuilt by make views VIEWS_REVISION=fixed
+[[rebuilt]]
+committed = "views/fixed/alu_tile.lef"
+built = "build/views/fixed/alu_tile.lef"
+
+[[rebuilt]]
+committed = "views/fixed/alu_tile_func.sdc"
+built = "build/views/fixed/alu_tile_func.sdc"
+
+[[rebuilt]]
+committed = "views/fixed/alu_tile_shift.sdc"
+built = "build/views/fixed/alu_tile_shift.sdc"
+
+[[rebuilt]]
+committed = "views/fixed/alu_tile_slow.lib"
+built = "build/views/fixed/alu_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/fixed/alu_tile_typ.lib"
+built = "build/views/fixed/alu_tile_typ.lib"
+
+[[rebuilt]]
+committed = "views/fixed/alu_tile_fast.lib"
+built = "build/views/fixed/alu_tile_fast.lib"
+
 # One SDC serves both modes, and SIGNOFF_MODE picks the clocks, the budgets and
 # the scan enable's case analysis. The shift mode adds the scan protocol's
 # constant resets.

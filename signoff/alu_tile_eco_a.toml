@@ -6,8 +6,10 @@ design = "design.json"
 patience = 4
 
 # The copy stands in build/eco_a/src, two folders below the flow's results
+# and the built views
 [vars]
 results = "../../flow/results/asap7/alu_tile"
+views = "../../views/eco_a"
 
 [files]
 synth = "$results/eco_a/1_2_yosys.v"
@@ -30,6 +32,31 @@ max = 400
 figure = "cells_moved_pct"
 value = "100 * cells_moved / placed_cells"
 max = 1.0
+
+# Committed hand-off views, rebuilt by make views VIEWS_REVISION=eco_a
+[[rebuilt]]
+committed = "views/eco_a/alu_tile.lef"
+built = "$views/alu_tile.lef"
+
+[[rebuilt]]
+committed = "views/eco_a/alu_tile_func.sdc"
+built = "$views/alu_tile_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco_a/alu_tile_shift.sdc"
+built = "$views/alu_tile_shift.sdc"
+
+[[rebuilt]]
+committed = "views/eco_a/alu_tile_slow.lib"
+built = "$views/alu_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco_a/alu_tile_typ.lib"
+built = "$views/alu_tile_typ.lib"
+
+[[rebuilt]]
+committed = "views/eco_a/alu_tile_fast.lib"
+built = "$views/alu_tile_fast.lib"
 
 # One SDC serves both modes, and SIGNOFF_MODE picks the clocks, the budgets and
 # the scan enable's case analysis. The shift mode adds the scan protocol's

@@ -7,8 +7,10 @@ design = "design.json"
 patience = 4
 
 # The copy stands in build/eco_b/src, two folders below the flow's results
+# and the built views
 [vars]
 results = "../../flow/results/asap7/alu_tile"
+views = "../../views/eco_b"
 
 [files]
 synth = "$results/eco_b/1_2_yosys.v"
@@ -33,6 +35,31 @@ max = 400
 figure = "cells_moved_pct"
 value = "100 * cells_moved / placed_cells"
 max = 1.0
+
+# Committed hand-off views, rebuilt by make views VIEWS_REVISION=eco_b
+[[rebuilt]]
+committed = "views/eco_b/alu_tile.lef"
+built = "$views/alu_tile.lef"
+
+[[rebuilt]]
+committed = "views/eco_b/alu_tile_func.sdc"
+built = "$views/alu_tile_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco_b/alu_tile_shift.sdc"
+built = "$views/alu_tile_shift.sdc"
+
+[[rebuilt]]
+committed = "views/eco_b/alu_tile_slow.lib"
+built = "$views/alu_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco_b/alu_tile_typ.lib"
+built = "$views/alu_tile_typ.lib"
+
+[[rebuilt]]
+committed = "views/eco_b/alu_tile_fast.lib"
+built = "$views/alu_tile_fast.lib"
 
 # One SDC serves both modes, and SIGNOFF_MODE picks the clocks, the budgets and
 # the scan enable's case analysis. The shift mode adds the scan protocol's
