@@ -571,3 +571,13 @@ something are beside this file.
      - 
      - 
      - 018
+   * - 019
+     - Router's check of the fix stage's tiles on the base after detailed routing and after the fix stage, and on revision A: 281 and 167 markers, all at the check's worker edges, none left when the gcell grid moves
+     - check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 019
