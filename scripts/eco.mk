@@ -52,24 +52,57 @@ eco-a-patch:
 # Router passes for an ECO's touched nets
 # ECO A's 200 touched nets left 11 M2 shorts against held nets after ten
 # passes on run 011's fixed database, where the fix stage's dozen nets leave
-# none after three. The rounds of the fix stage (flow/fix.mk) then route the
-# held nets of each marker again.
+# none after three.
 ECO_ROUTE_END_ITERATION = 10
-# Each round releases the held nets of the markers that the last one left,
-# and their new routes can meet other held nets: ECO A on run 011's fixed
-# database left 11, 14, 2 and 2 markers in four rounds.
-ECO_ROUTE_ROUNDS = 5
+
+# Rounds of revision A
+# ECO A routes in the fix stage's rounds (flow/fix.mk), which route the held
+# nets of each marker again: on run 011's fixed database they left 11, 14, 2
+# and 2 markers in four rounds, and on run 017's they ended in round 5.
+ECO_A_ROUTE_ROUNDS = 5
+
+# Rounds of revision B
+# ECO B's rounds keep the held nets of the last round's markers as ordinary
+# routed nets instead, so the rounds end when the touched nets' routes meet
+# no other held net. Routed again as in revision A, the nets that each round
+# released met other held nets, and 8 markers remained after six rounds
+# (runs/018). Kept, and routed locally where a short stays, the nets left
+# 9, 1, 0, 15 and 0 markers in the routing sessions of five rounds and 23 and
+# 2 in the router's check of the saved wires (runs/020).
+ECO_B_ROUTE_ROUNDS = 8
+
+# Route and save an ECO's touched nets in rounds
+# $(1) is the variant. flow/eco_route.tcl routes the touched nets, and
+# flow/fix_save.tcl copies their wires into the patched database and checks
+# the tiles around them with the router's rules. A marker on a touched net,
+# in either, names the nets to keep in the next round (7_fix_release.txt).
+define eco_rounds
+	rm -f $(ALU_RESULTS)/$(1)/7_fix_release.txt $(ALU_RESULTS)/$(1)/7_fix_again $(ALU_RESULTS)/$(1)/6_1_fill.odb \
+	  $(ALU_RESULTS)/$(1)/7_eco_kept_count $(ALU_RESULTS)/$(1)/7_eco_local.txt $(ALU_RESULTS)/$(1)/7_eco_release_lines; \
+	for round in $$(seq 1 $(ECO_B_ROUTE_ROUNDS)); do \
+	  rm -f $(ALU_RESULTS)/$(1)/7_fix_again; \
+	  $(FLOW_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=8_eco_route_$$round FIX_RESULTS_DIR=$(ALU_RESULTS)/$(1) FIX_ROUND=$$round \
+	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) run || exit 1; \
+	  if [ ! -f $(ALU_RESULTS)/$(1)/7_fix_again ]; then \
+	    $(FLOW_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_save.tcl \
+	      RUN_LOG_NAME_STEM=8_eco_save_$$round FIX_RESULTS_DIR=$(ALU_RESULTS)/$(1) run || exit 1; \
+	  fi; \
+	  [ -f $(ALU_RESULTS)/$(1)/7_fix_again ] || break; \
+	done; \
+	test -f $(ALU_RESULTS)/$(1)/6_1_fill.odb || { echo "eco_rounds: markers remain after $(ECO_B_ROUTE_ROUNDS) rounds"; exit 1; }
+endef
 
 # Run an ECO script on a routed parent and route the touched nets
-# $(1) script, $(2) parent variant, $(3) patch netlist, $(4) result variant.
-# The script edits and legalizes the parent's 6_final database and writes the
-# patched database; the fix stage's routing session then routes only the
-# touched nets, and the variant gets its final report and GDS.
+# $(1) script, $(2) parent variant, $(3) patch netlist, $(4) result variant,
+# $(5) the routing rounds. The script edits and legalizes the parent's
+# 6_final database and writes the patched database; the rounds route only
+# the touched nets, and the variant gets its final report and GDS.
 define eco_stage
 	rm -rf $(ALU_RESULTS)/$(4)
 	$(FLOW_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(FLOW_PROJECT)/flow/$(1) RUN_LOG_NAME_STEM=8_$(4) \
 	  ECO_PARENT=6_final ECO_PATCH=$(3) FIX_RESULTS_DIR=$(ALU_RESULTS)/$(4) run
-	$(call route_rounds,$(4),8_eco,FIX_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION),$(ECO_ROUTE_ROUNDS))
+	$(5)
 	cp $(ALU_RESULTS)/$(4)/6_1_fill.sdc $(ALU_RESULTS)/$(4)/6_final.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=$(4) do-6_report
 	$(FLOW_ORFS) FLOW_VARIANT=$(4) do-gds
@@ -85,7 +118,8 @@ $(FLOW_BUILD)/eco_a.done: $(FLOW_BUILD)/eco_a.hash $(FLOW_BUILD)/fix.done
 	$(FLOW_YOSYS) FLOW_VARIANT=eco_a_patch DESIGN_NAME=round_carry \
 	  VERILOG_FILES="$(FLOW_PROJECT)/eco/eco_a/round_sticky.sv $(FLOW_PROJECT)/eco/eco_a/round_carry.sv" \
 	  do-yosys-canonicalize do-yosys
-	$(call eco_stage,eco_a.tcl,fixed,$(ECO_A_PATCH),eco_a_routed)
+	$(call eco_stage,eco_a.tcl,fixed,$(ECO_A_PATCH),eco_a_routed,\
+	  $(call route_rounds,eco_a_routed,8_eco,FIX_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION),$(ECO_A_ROUTE_ROUNDS)))
 	$(call fix_stage,eco_a_routed,eco_a)
 	touch $@
 
@@ -119,13 +153,13 @@ eco-b-synth: eco-b-source
 	  do-yosys-canonicalize do-yosys
 
 # Revision B: ECO B on revision A, then the fix stage on extracted wires
-ECO_B_INPUTS = flow/eco_b.tcl flow/eco_lib.tcl eco/eco_b/saturation_flags.sv
+ECO_B_INPUTS = flow/eco_b.tcl flow/eco_lib.tcl flow/eco_route.tcl eco/eco_b/saturation_flags.sv
 $(FLOW_BUILD)/eco_b.hash: $(FLOW_BUILD)/eco_a.hash FORCE
 	$(call flow_hash,eco_b,$(ECO_B_INPUTS) scripts/eco.mk,$<)
 
 $(FLOW_BUILD)/eco_b.done: $(FLOW_BUILD)/eco_b.hash $(FLOW_BUILD)/eco_a.done
 	$(MAKE) eco-b-patch
-	$(call eco_stage,eco_b.tcl,eco_a,$(ECO_B_PATCH),eco_b_routed)
+	$(call eco_stage,eco_b.tcl,eco_a,$(ECO_B_PATCH),eco_b_routed,$(call eco_rounds,eco_b_routed))
 	$(call fix_stage,eco_b_routed,eco_b)
 	touch $@
 
