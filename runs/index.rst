@@ -581,3 +581,43 @@ something are beside this file.
      - 
      - 
      - 019
+   * - 020a
+     - Probe, not a build: ECO B's touched nets routed with every other net an ordinary routed net without guides; first pass 66 min at 29.8 GB, 3,022 violations; stopped in the second pass
+     - probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 020
+   * - 020b
+     - Probe, not a build: as 020a with only the 26,303 nets within 3 um of the touched nets' guides ordinary; first pass 44 min at 27.6 GB, 2,287 violations; stopped in the second pass
+     - probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 020
+   * - 020c
+     - ECO B's routing rounds of flow/eco_route.tcl on run 018's patched database: router's check 23 markers on touched and held nets after round 3, 2 after round 5; round 6 running at the record; not built
+     - ECO route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 020
+   * - 021
+     - Reading of runs 017 and 018: where the time of a release run goes (about 10.5 h in all, 3 h 39 min of it the base's detailed routing); nothing run
+     - analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 021

@@ -95,19 +95,42 @@ wrote its views in 658 s. The lock check is not applicable from the patched
 copy, which lies outside the checkout; the base's runs compare the same,
 unchanged limits file.
 
+**Hand-off views are kept in the project.** The abstract views that a chip
+integrator takes, the LEF, the SDC of each mode and the Liberty models at
+SS, TT and FF, are committed for the base in views/fixed and for revision A
+in views/eco_a (735 kB each), each file headed by the make target and
+script that wrote it. `make views` wrote them from run 017's fixed database
+and run 018's revision A database, in 824 s and 865 s side by side, and every
+sign-off configuration holds them to a fresh `make views` through its
+rebuilt check: `signoff run signoff/alu_tile.toml --only rebuilt` passes on
+the base and from revision A's patched copy, and fails when one Liberty
+value moves by 1.4% or one line of the LEF or an SDC header changes.
+`make signoff` now builds each configuration's views before its sign-off
+run, a change tried only with stand-in commands so far. Revision B's views
+are missing until it is built, so its configuration fails the rebuilt check
+until then. GDS, netlist, SPEF and databases stay in the build folder.
+
 **Revision B is not built.** In run 018 the ECO script placed its five flags
 before five different free-running flops and added 150 cells (118 of the
 patch, 32 hold buffers), moving none, with +134.2 ps setup and +3.6 ps hold
 slack on the patch's paths before routing. The routing of its 242 touched
-nets did not converge in the five rounds that make allows: the router's
-check of the saved database found 27, 6, 5 and 8 markers against held nets
-after rounds 2 to 5. Each round's markers lie on the held nets that the round
-before released and routed again along their whole length, because the
-routing session holds every other net as special wiring, against which the
-router does not apply end-of-line and corner rules (runs/018). A sixth
-round, run by hand, again left 8 markers, on the nets that round 5 released,
-and the run was stopped.
-Revision B therefore has no sign-off run, no own checks and no views, and
+nets did not converge there: the routing session held every other net as
+special wiring, against which the router applies no end-of-line or corner
+rule, and each round that released the nets of a marker rerouted them in
+whole, so the next round's markers lay on other held nets (27, 6, 5, 8 and 8
+markers, runs/018). Run 020 changed the method (flow/eco_route.tcl): a net
+named by a marker stays an ordinary routed net without guides, which the
+router must respect and cannot move, and a net that still shorts a touched
+net gets its guides back so that the router reroutes only its part inside a
+marker's window. Two probes that left every net, or every net near the
+touched ones, as an ordinary routed net took 66 and 44 minutes for the
+router's first pass over the die at up to 30 GB, and were stopped (runs/020).
+On run 018's patched database the rounds of the new method brought the
+markers that the router's check finds on touched nets from 23 after round 3
+down to 2 after round 5, with 11 to 23 minutes of routing and about 11
+minutes of checking a round. Round 6 was running at this commit, so the
+routing has not converged yet.
+Revision B therefore has no sign-off run, no own checks and no views yet, and
 whether its five flags lengthen five different chains is still not known.
 
 **Release 1.0 has not been made.** The base and revision A pass the release
@@ -150,31 +173,38 @@ Closed at this commit:
 
 Open:
 
-- Revision B: its ECO routing does not converge (run 018), so it is not
-  built, signed off or handed off.
+- Revision B: not built, signed off or handed off. Its routing rounds
+  (flow/eco_route.tcl, runs/020) left 2 markers on touched nets after five
+  rounds. The router's check of the saved wires also reports markers that
+  the routing session did not, one of them an M2 short against a held wire,
+  for which no cause was found, and 13 markers between touched nets only,
+  which are left to the sign-off command's routing check.
 - Release 1.0: not made. `signoff run --release` passes on the base and on
   revision A (run 018); one `make signoff` of all three from an empty build
-  folder takes about 8.5 hours here.
-- ECO routing converges slowly: the routing session holds every other net as
-  special wiring, where the router does not apply end-of-line and corner
-  rules, so the router's check of the saved database finds markers against
-  held nets, and each round that releases them finds one more against a new
-  neighbour (ECO A: 11, 13, 1, 1 and 0 markers in five rounds, runs/014 and
-  runs/018; ECO B: 9, then 27, 6, 5, 8 and, by hand, 8, not converged,
-  runs/018). A
-  trial that kept the routed nets out of each marker by an obstruction
-  instead (not in main) needed the same rounds, since most markers lie at
-  cell pins on M2, where an obstruction would take the pin's access. A probe
-  that left the other nets as ordinary routed nets made the router start a
-  pass over the whole tile, about an hour long (runs/018).
-- One marker of ECO A lies between two of its own patch nets (an end-of-line
-  keep-out of zero width on M2 at two pins of one cell): the router's
-  checker reports it, the routing session reported none, and the sign-off
-  routing check passes.
-- The router's own checker reports 281 end-of-line, corner and spacing
-  markers between untouched nets in the 18 tiles around the fix stage's
-  nets (166 around ECO A's), which the sign-off command's routing and DRC
-  checks do not report. They were not examined.
+  folder takes about 8.5 hours here, and about 10.5 hours by the stage times
+  of runs 017 and 018 once revision B's sign-off and views are counted
+  (runs/021 gives the breakdown). Detailed routing of the base
+  (219 minutes in run 017, 22,233 violations after its first pass, 58% of
+  them on M2) is the largest part.
+- Revision A keeps the routing rounds of run 018 (the fix stage's, which
+  reroute the nets of each marker in whole). It converged with them in five
+  rounds; the method of revision B was not tried on it.
+- `make signoff` now builds each revision's views before its sign-off run.
+  Only stand-in commands have run that order; no whole `make signoff` has.
+- The router's own check reports markers between untouched nets around the
+  routed nets of the fix stage and the ECOs (274 distinct markers in the 18
+  tiles of the base's fix stage, 164 around ECO A's nets, including the one
+  between two of ECO A's patch nets). They are not in the layout: the check
+  splits its box into workers of 7 by 7 gcells and checks each on its own,
+  every one of these markers lies within 18 nm of such a worker's edge, and
+  all of them disappear, with others appearing at the new edges, when the
+  gcell grid is moved (runs/019). No marker place has metal below the
+  LEF's spacing or width. Where a place lies in a window that the sign-off
+  DRC deck judged, the deck reported nothing there on M2, M3 or M5, and on
+  M4 it reported M4.S.5 where two wire ends on adjacent tracks overlap by
+  1 nm. That is a real break of the kit deck's rule, which the sign-off
+  command counts among a stock block's classes (2,630 M4.S.5 markers in the
+  base's judged windows) and does not judge.
 - The clk registers spread over 113 ps at SS and the tree needed 1,646 hold
   buffers, against the aims of 60 ps and 1,000 (runs/011).
 - Detailed routing took 153 minutes on 12 threads in run 011 and 219 minutes
@@ -218,6 +248,7 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | `make fix` | Timing repair on the routed database with extracted wires, reroute of the touched nets in rounds checked by the router's own rules, and its own final report and GDS |
 | `make picture` | The routed layout picture, doc/images/routed.png, from the final GDS |
 | `make views`, `make views-all` | Hand-off views of one revision (`VIEWS_REVISION=fixed`, `eco_a` or `eco_b`) or of all three, into build/views/: GDS, SPEF, LEF, netlist, SDC by mode, Liberty by corner, each corner in a session of its own |
+| `make views-update` | Copies one revision's LEF, SDC and Liberty views from build/views/ into views/, where the sign-off command's rebuilt check holds them |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | The placed design against the floorplan and scan targets |
 | `make check-layout` | The final database against the SLVT share, utilization, pin edges and layers and the scan chains |
@@ -244,4 +275,5 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | scripts/ | Project checks, `make signoff` and the CI steps |
 | eco/ | RTL, model, case, testbench and document patches of each ECO, applied to a copy |
 | signoff/ | Sign-off configuration, the specification's limits and open items (pending) |
+| views/ | Abstract hand-off views of the base (fixed) and each revision, written by `make views` |
 | runs/ | Table of runs and records of the runs that decided something |
