@@ -63,7 +63,7 @@ after the tenth, 23 minutes of routing, 15.3 GB), and left five M2 shorts and
 one end-of-line marker against held nets. The script took its final form after round 1, so that
 round's lists were written from its log as the final script writes them
 (four nets to route locally, one to keep). Rounds 2 and 3 took 15 minutes
-each, and rounds 4 and 5 17 and 11 minutes (at most 18.1 GB):
+each, and rounds 4 to 6 17, 11 and 12 minutes (at most 18.1 GB):
 
 .. list-table:: Rounds of trial 020c
    :header-rows: 1
@@ -100,7 +100,13 @@ each, and rounds 4 and 5 17 and 11 minutes (at most 18.1 GB):
      - 0
      - 37 tiles in 610 s: 2 markers on touched and held nets (M2 and M4
        corner spacing), 13 between touched nets only
-     - 2 kept, round 6
+     - 1 kept, 1 local
+   * - 6
+     - 19 (12)
+     - 0
+     - 37 tiles in 688 s: 1 marker on touched and held nets, 13 between
+       touched nets only
+     - none that the script can add
 
 The router changed as many kept nets as had guides (5 of 18 in round 4, 11
 of 18 in round 5, compared by their shapes), but the names were not matched
@@ -125,11 +131,17 @@ encoding. From round 4 the script compares them by their shapes.
 Where it stands
 ---------------
 
-Over five rounds the markers on touched nets fell from run 018's 27 to 2 in
-the router's check, and in rounds 4 and 5 the router changed no more kept
-nets than it was allowed to move. Round 6 was running when this record was written, so
-revision B is not built, and its sign-off, own checks and views are not
-made. The method is in scripts/eco.mk for revision B only. Revision A keeps
+Over six rounds the markers on touched nets fell from run 018's 27 to 1 in
+the router's check, and in rounds 4 to 6 the router changed no more kept
+nets than it was allowed to move (11 of 19 in round 6, with 12 allowed). The
+one marker left is an M2 corner spacing of 5 nm by 18 nm between the
+touched net ``g_slice[4].u_slice/u_alu/ex5_pack[0]`` and
+``g_slice[4].u_slice/u_alu/u_pack/net8347``, with the same box after rounds
+3, 5 and 6. The routing session never reported it, even in round 6 when the
+other net could be rerouted there, so a seventh round would only repeat the
+sixth, and the script stops such a round (FLW-0988). Whether it is one of
+the check's worker-edge markers of run 019 was not tested. Revision B is
+therefore not built, and its sign-off, own checks and views are not made. The method is in scripts/eco.mk for revision B only. Revision A keeps
 the fix stage's rounds, with which it converged in run 018. A change of its
 method would rebuild its database and its sign-off, and was not tried.
 

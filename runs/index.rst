@@ -602,7 +602,7 @@ something are beside this file.
      - 
      - 020
    * - 020c
-     - ECO B's routing rounds of flow/eco_route.tcl on run 018's patched database: router's check 23 markers on touched and held nets after round 3, 2 after round 5; round 6 running at the record; not built
+     - ECO B's routing rounds of flow/eco_route.tcl on run 018's patched database: router's check 23 markers on touched and held nets after round 3, 2 after round 5, 1 after round 6 (the same M2 corner spacing box each time, never reported by the routing session); not built
      - ECO route
      - 
      - 

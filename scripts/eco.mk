@@ -67,8 +67,9 @@ ECO_A_ROUTE_ROUNDS = 5
 # no other held net. Routed again as in revision A, the nets that each round
 # released met other held nets, and 8 markers remained after six rounds
 # (runs/018). Kept, and routed locally where a short stays, the nets left
-# 9, 1, 0, 15 and 0 markers in the routing sessions of five rounds and 23 and
-# 2 in the router's check of the saved wires (runs/020).
+# 9, 1, 0, 9, 0 and 0 markers in the routing sessions of six rounds, and 23,
+# 2 and 1 in the router's check of the saved wires after rounds 3, 5 and 6
+# (runs/020).
 ECO_B_ROUTE_ROUNDS = 8
 
 # Route and save an ECO's touched nets in rounds

@@ -127,9 +127,11 @@ touched ones, as an ordinary routed net took 66 and 44 minutes for the
 router's first pass over the die at up to 30 GB, and were stopped (runs/020).
 On run 018's patched database the rounds of the new method brought the
 markers that the router's check finds on touched nets from 23 after round 3
-down to 2 after round 5, with 11 to 23 minutes of routing and about 11
-minutes of checking a round. Round 6 was running at this commit, so the
-routing has not converged yet.
+to 2 after round 5 and 1 after round 6, with 11 to 23 minutes of routing and
+about 11 minutes of checking a round. The last one, an M2 corner spacing
+between ex5_pack[0] and a neighbouring net in ALU 4, has the same box after
+rounds 3, 5 and 6 and was never reported by the routing session, so the
+rounds stop there and the routing has not converged.
 Revision B therefore has no sign-off run, no own checks and no views yet, and
 whether its five flags lengthen five different chains is still not known.
 
@@ -174,8 +176,8 @@ Closed at this commit:
 Open:
 
 - Revision B: not built, signed off or handed off. Its routing rounds
-  (flow/eco_route.tcl, runs/020) left 2 markers on touched nets after five
-  rounds. The router's check of the saved wires also reports markers that
+  (flow/eco_route.tcl, runs/020) left 1 marker on a touched net after six
+  rounds, one that the routing session never reports. The router's check of the saved wires also reports markers that
   the routing session did not, one of them an M2 short against a held wire,
   for which no cause was found, and 13 markers between touched nets only,
   which are left to the sign-off command's routing check.
