@@ -621,3 +621,23 @@ something are beside this file.
      - 
      - 
      - 021
+   * - 022a
+     - The base of run 017 rebuilt from an empty folder on a new machine: databases equal to run 017's through the clock tree and after detailed routing; detailed route 1 h 18 min against 3 h 39 min; slack of the routed database before the fix stage
+     - route
+     - +19.3
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - 
+     - 022
+   * - 022b
+     - As 022a with one site of cell padding in global and detailed placement: pass 0 21,283 violations (22,233 unpadded), detailed route 57 min 30 s, fixed base +27.1 ps setup and +2.8 ps hold (flow's report), EX5 reserve 133.6 ps; not signed off
+     - fix
+     - +27.1
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 
+     - 022

@@ -144,6 +144,20 @@ run 017 instead. The sign-off command takes `--release` and `--record` only
 in separate runs, so revision B, once built, needs a `--record` run and its
 rows in runs/signoff.csv before its `--release` run.
 
+**The base was rebuilt on a new machine (run 022).** The build folder of
+runs 017 to 021 was lost with the machine that held it, so no revision
+database exists at this commit. `make fix FLOW_THREADS=12` of commit d62c47d
+from an empty folder rebuilt run 017's databases byte for byte through the
+clock tree and again after detailed routing, with the same router counts.
+This machine runs the same steps 2.4 to 2.7 times faster: detailed routing
+took 1 hour 18 minutes against 3 hours 39 minutes. A release run would
+therefore take about 4 to 4.5 hours here by the stage times of runs/021, an
+estimate that no whole run has measured. A second build of the same commit
+with one site of padding on each side of every cell (runs/022) cut the
+router's first-pass markers by only 4% (21,283 against 22,233) but converged
+faster, in 57 minutes, and kept every flow figure. It is not taken into the
+base, because the base would need to be signed off again.
+
 Closed at this commit:
 
 - The specification, interface, kernels and design review (DR1 to DR16).
@@ -182,12 +196,14 @@ Open:
   for which no cause was found, and 13 markers between touched nets only,
   which are left to the sign-off command's routing check.
 - Release 1.0: not made. `signoff run --release` passes on the base and on
-  revision A (run 018); one `make signoff` of all three from an empty build
-  folder takes about 8.5 hours here, and about 10.5 hours by the stage times
-  of runs 017 and 018 once revision B's sign-off and views are counted
-  (runs/021 gives the breakdown). Detailed routing of the base
-  (219 minutes in run 017, 22,233 violations after its first pass, 58% of
-  them on M2) is the largest part.
+  revision A (run 018). By the stage times of runs 017 and 018, one `make
+  signoff` of all three from an empty build folder took about 10.5 hours on
+  the machine of those runs (runs/021) and would take about 4 to 4.5 hours on
+  the present one (runs/022, an estimate). Revision B must converge first.
+- After the first pass of detailed routing, 58% of the markers lie on M2, at
+  pin access. Cell padding removed only 4% of them (runs/022), so abutting
+  cells are not their main cause. After the second pass, 560 of the 581 M3
+  spacing markers are against the supply's M3 pads of the M2 to M5 stacks.
 - Revision A keeps the routing rounds of run 018 (the fix stage's, which
   reroute the nets of each marker in whole). It converged with them in five
   rounds; the method of revision B was not tried on it.
@@ -220,7 +236,12 @@ Open:
 - The cell count is 35% above the planned 50,000 (67,458 synthesized), which
   the specification calls an estimate.
 - One mutant survives: the reset term of the control clock gate, which only
-  a reset shorter than the specified three cycles can show.
+  a reset shorter than the specified three cycles can show. This rests on a
+  reading of the RTL against the interface's reset protocol, not on a proof.
+  The gate is closed only while the tile is frozen. The freeze clears at the
+  first clock edge of a core reset, so the mutant's gate opens one edge
+  later, and a reset held for three cycles still resets every register
+  behind it. No formal proof of this exists yet, and no test kills it.
 
 ## Building and testing
 
