@@ -152,7 +152,8 @@ by ``scripts/drc_markers.py``, which fails on any line it cannot parse) shows wh
 
 The padded base met every flow figure that the unpadded one did. The
 flow's final report of the fixed database read +27.1 ps setup and +2.8 ps
-hold (run 012's fixed base: +20.3 and +7.1), after a fix stage that changed
+hold (022a's fixed base: +20.3 and +7.1, the figures of runs 012 and 017),
+after a fix stage that changed
 12 cells and routed them in two rounds. ``make ex5-reserve`` passed with
 133.6 ps against the 100 ps reserve (base: 124.4 ps).
 
@@ -170,5 +171,6 @@ Not checked
 -----------
 
 The sign-off command, the own checks other than the EX5 reserve, and the
-views did not run on 022b. The markers of pass 0 were counted only by the
+views did not run on 022b, and none of them ran on 022a's fixed base, whose
+fix stage ended at 17:20 with its flow figures equal to run 017's. The markers of pass 0 were counted only by the
 router's table, since the stock setting writes no report before pass 1.

@@ -622,11 +622,11 @@ something are beside this file.
      - 
      - 021
    * - 022a
-     - The base of run 017 rebuilt from an empty folder on a new machine: databases equal to run 017's through the clock tree and after detailed routing; detailed route 1 h 18 min against 3 h 39 min; slack of the routed database before the fix stage
-     - route
-     - +19.3
+     - The base of run 017 rebuilt from an empty folder on a new machine: databases equal to run 017's through the clock tree and after detailed routing; detailed route 1 h 18 min against 3 h 39 min; fixed base +20.3 ps setup and +7.1 ps hold (flow's report), as run 017; not signed off in this run
+     - fix
+     - +20.3
      - 0
-     - -2.9
+     - +7.1
      - 0
      - 0
      - 
