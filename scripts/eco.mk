@@ -74,9 +74,13 @@ ECO_B_ROUTE_ROUNDS = 8
 
 # Route and save an ECO's touched nets in rounds
 # $(1) is the variant. flow/eco_route.tcl routes the touched nets, and
-# flow/fix_save.tcl copies their wires into the patched database and checks
+# flow/eco_save.tcl copies their wires into the patched database and checks
 # the tiles around them with the router's rules. A marker on a touched net,
 # in either, names the nets to keep in the next round (7_fix_release.txt).
+# The save checks each marker on a touched net again on two moved gcell
+# grids, and one that neither reports lies at an edge of the check's workers
+# and starts no round (7_eco_edge_markers.rpt). In runs/020 the one marker
+# left after six rounds was never reported by the routing session.
 define eco_rounds
 	rm -f $(ALU_RESULTS)/$(1)/7_fix_release.txt $(ALU_RESULTS)/$(1)/7_fix_again $(ALU_RESULTS)/$(1)/6_1_fill.odb \
 	  $(ALU_RESULTS)/$(1)/7_eco_kept_count $(ALU_RESULTS)/$(1)/7_eco_local.txt $(ALU_RESULTS)/$(1)/7_eco_release_lines; \
@@ -86,8 +90,9 @@ define eco_rounds
 	    RUN_LOG_NAME_STEM=8_eco_route_$$round FIX_RESULTS_DIR=$(ALU_RESULTS)/$(1) FIX_ROUND=$$round \
 	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) run || exit 1; \
 	  if [ ! -f $(ALU_RESULTS)/$(1)/7_fix_again ]; then \
-	    $(FLOW_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/fix_save.tcl \
-	      RUN_LOG_NAME_STEM=8_eco_save_$$round FIX_RESULTS_DIR=$(ALU_RESULTS)/$(1) run || exit 1; \
+	    $(FLOW_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_save.tcl \
+	      RUN_LOG_NAME_STEM=8_eco_save_$$round FIX_RESULTS_DIR=$(ALU_RESULTS)/$(1) \
+	      CHECK_EDGE_REPORT=$(ALU_RESULTS)/$(1)/7_eco_edge_markers.rpt run || exit 1; \
 	  fi; \
 	  [ -f $(ALU_RESULTS)/$(1)/7_fix_again ] || break; \
 	done; \
@@ -154,7 +159,8 @@ eco-b-synth: eco-b-source
 	  do-yosys-canonicalize do-yosys
 
 # Revision B: ECO B on revision A, then the fix stage on extracted wires
-ECO_B_INPUTS = flow/eco_b.tcl flow/eco_lib.tcl flow/eco_route.tcl eco/eco_b/saturation_flags.sv
+ECO_B_INPUTS = flow/eco_b.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_save.tcl flow/check_regrid.tcl \
+  eco/eco_b/saturation_flags.sv
 $(FLOW_BUILD)/eco_b.hash: $(FLOW_BUILD)/eco_a.hash FORCE
 	$(call flow_hash,eco_b,$(ECO_B_INPUTS) scripts/eco.mk,$<)
 

@@ -4,7 +4,7 @@ LAYOUT_BUILD     = $(FLOW_PROJECT)/build/layoutchecks
 LAYOUT_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 LAYOUT_SPEF     ?= $(wildcard $(basename $(LAYOUT_DATABASE)).spef)
 
-.PHONY: check-layout clock-report ex5-reserve
+.PHONY: check-layout clock-report ex5-reserve check-regrid
 
 # Vt mix, utilization, pins and scan chains
 check-layout:
@@ -27,3 +27,13 @@ ex5-reserve:
 	$(FLOW_MAKE) WORK_HOME=$(LAYOUT_BUILD) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/ex5_reserve.tcl \
 	  RUN_LOG_NAME_STEM=ex5_reserve RESERVE_DATABASE=$(abspath $(LAYOUT_DATABASE)) \
 	  RESERVE_SPEF=$(abspath $(LAYOUT_SPEF)) RESERVE_PS=100 run
+
+# Router's check on moved gcell grids (flow/check_regrid.tcl), on a box with
+# worker-edge markers and then with a short laid across it
+REGRID_BOX ?= 40 60 60 80
+check-regrid:
+	@for short in 0 1; do \
+	  $(FLOW_MAKE) WORK_HOME=$(LAYOUT_BUILD) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_regrid_test.tcl \
+	    RUN_LOG_NAME_STEM=check_regrid_$$short REGRID_DATABASE=$(abspath $(LAYOUT_DATABASE)) \
+	    REGRID_BOX="$(REGRID_BOX)" REGRID_SHORT=$$short REGRID_FOLDER=$(LAYOUT_BUILD)/check_regrid_$$short run || exit 1; \
+	done
