@@ -17,7 +17,7 @@ file delete $::env(CHECK_EDGE_REPORT)
 set routed [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    dict set routed [$net getName] 1
+    dict set routed [string map {\\ {}} [$net getName]] 1
   }
 }
 

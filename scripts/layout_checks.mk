@@ -30,7 +30,7 @@ ex5-reserve:
 
 # Router's check on moved gcell grids (flow/check_regrid.tcl), on a box with
 # worker-edge markers and then with a short laid across it
-REGRID_BOX ?= 40 60 60 80
+REGRID_BOX ?= 20 100 40 120
 check-regrid:
 	@for short in 0 1; do \
 	  $(FLOW_MAKE) WORK_HOME=$(LAYOUT_BUILD) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_regrid_test.tcl \
