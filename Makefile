@@ -9,6 +9,7 @@ include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 include scripts/views.mk
 include scripts/eco.mk
+include formal/formal.mk
 
 .PHONY: all model cases lint bench function coverage ci signoff picture help
 
@@ -58,7 +59,7 @@ picture:
 	  --width 240 --height 960 --layers 30:9ecae1,40:6baed6,50:2171b5,60:f16913,70:a50f15,90:bdbdbd
 
 help:
-	@echo "targets: model cases lint bench function fourstate synth floorplan place cts grt route finish"
+	@echo "targets: model cases lint bench function fourstate mutant-proof synth floorplan place cts grt route finish"
 	@echo "         fix early check-floorplan check-layout clock-report scan-shift views views-update picture ci signoff"
 	@echo "         eco-a-source eco-a-model eco-a-bench eco-a-synth eco-a-patch eco-a"
 	@echo "         eco-b-source eco-b-model eco-b-bench"
