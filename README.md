@@ -236,12 +236,21 @@ Open:
 - The cell count is 35% above the planned 50,000 (67,458 synthesized), which
   the specification calls an estimate.
 - One mutant survives: the reset term of the control clock gate, which only
-  a reset shorter than the specified three cycles can show. This rests on a
-  reading of the RTL against the interface's reset protocol, not on a proof.
-  The gate is closed only while the tile is frozen. The freeze clears at the
-  first clock edge of a core reset, so the mutant's gate opens one edge
-  later, and a reset held for three cycles still resets every register
-  behind it. No formal proof of this exists yet, and no test kills it.
+  a reset shorter than the specified three cycles can show. The gate is closed
+  only while the tile is frozen, and the freeze clears at the first clock edge
+  of a core reset, so the mutant's gate skips that one edge. `make
+  mutant-proof` proves by k-induction, on a miter of alu_tile and the mutant
+  with a core reset held for three cycles, that every register behind the
+  control clock ends up related in both (equal, with a lane slot's codes only
+  while its write bit is set and the repeat count only while a repeat is
+  active) and that the control domain's outputs differ
+  only in the cycle after the skipped edge, which lies inside the core reset.
+  The proof keeps only that domain. The slices, lanes, configuration port and
+  program memory are free inputs shared by both copies, so that they ignore
+  the control outputs of that one cycle rests on reading the RTL (each of them
+  applies the core reset in it), not on the proof. The proof assumes scan_en
+  at 0 and models each kit clock gate as a clock enable. With a one-cycle
+  reset it fails with a counterexample.
 
 ## Building and testing
 
@@ -267,6 +276,7 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | `make lint` | Verilator lint of the RTL |
 | `make bench`, `make function` | The testbench runs on the RTL through `signoff`, and with coverage and mutants |
 | `make fourstate` | Four-state Icarus simulation: no output unknown after reset |
+| `make mutant-proof` | Formal proof (SymbiYosys, about 30 s) that the surviving mutant matches the RTL in the control clock domain after a core reset of `FORMAL_RESET_CYCLES` cycles (3); it fails on an undecided proof, a missing tool or a time-out |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, each from the previous database; `finish` also writes the GDS |
 | `make fix` | Timing repair on the routed database with extracted wires, reroute of the touched nets in rounds checked by the router's own rules, and its own final report and GDS |
 | `make picture` | The routed layout picture, doc/images/routed.png, from the final GDS |
