@@ -641,3 +641,13 @@ something are beside this file.
      - 0
      - 
      - 022
+   * - 023
+     - Mutant 94 (reset term of the control clock gate): ``make mutant-proof`` proves by k-induction that the mutant's control clock domain matches the RTL after a core reset of three cycles (28 s); the same proof fails with a counterexample for a one-cycle reset; the full-tile induction did not finish in 40 min and is not claimed
+     - formal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 023
