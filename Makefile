@@ -52,10 +52,12 @@ ci:
 signoff: fix
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
-# Routed layout picture from the fixed GDS (PICTURE_REVISION=eco_a or eco_b for a revision)
+# Routed layout picture from the fixed GDS, or from a revision's into
+# doc/images/routed_REVISION.png (PICTURE_REVISION=eco_a or eco_b)
 # M3 to M5 in blues, M6 orange, M7 red, M9 grey
 picture:
-	$(or $(PYTHON_EXE),$(PYTHON)) scripts/gds_picture.py $(ALU_RESULTS)/$(or $(PICTURE_REVISION),fixed)/6_final.gds doc/images/routed.png \
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/gds_picture.py $(ALU_RESULTS)/$(or $(PICTURE_REVISION),fixed)/6_final.gds \
+	  doc/images/routed$(if $(PICTURE_REVISION),_$(PICTURE_REVISION)).png \
 	  --width 240 --height 960 --layers 30:9ecae1,40:6baed6,50:2171b5,60:f16913,70:a50f15,90:bdbdbd
 
 help:

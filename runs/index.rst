@@ -651,3 +651,43 @@ something are beside this file.
      - 
      - 
      - 023
+   * - 024a
+     - ``make signoff FLOW_THREADS=12 ECO_THREADS=8 THREADS=5`` from a fresh clone and an empty build folder (commit c3db2c8 for every file read): base and revision A built and SIGNOFF PASS (29 and 30 passed), own checks pass; revision B's routing stopped after six rounds with one marker; 3 h 47 min, exit 2
+     - sign-off
+     - +23.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,264
+     - 024
+   * - 024b
+     - ``signoff run signoff/alu_tile.toml --release`` on 024a's fixed base: SIGNOFF PASS, 29 passed, 27 min
+     - sign-off
+     - +23.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,264
+     - 024
+   * - 024c
+     - ``signoff run signoff/alu_tile_eco_a.toml --release`` on 024a's revision A, from a patched copy of its own: SIGNOFF PASS, 30 passed, 25 min
+     - sign-off
+     - +23.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 10,274
+     - 024
+   * - 024d
+     - ``make check-regrid`` on 024a's base (x 20 to 40, y 100 to 120 um): 10 markers, all at worker edges; with an M2 wire across the box, 43 of 53 kept, every short (24) kept; on the flow's gcd example 5 dropped, every short (8) kept
+     - check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 024

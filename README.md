@@ -18,27 +18,22 @@ tile, and the SRAM columns lie along the long edges.
 
 ## Targets and results
 
-Figures of the base come from run 017 (records in runs/): one `make signoff
-FLOW_THREADS=12 THREADS=5 REVISIONS=` of commit 412afb5, from a fresh clone
-and an empty build folder, which built every stage to GDS, ran the fix stage,
-gave **SIGNOFF PASS** with `signoff run signoff/alu_tile.toml`, and passed the
-project's own checks (the make's exit status: see Status). Its databases are identical, byte for byte, to those of
-run 011 up to detailed routing, and the sign-off figures equal those of run
-012 on run 011's fixed database. Timing uses wires extracted from the routed
-database. The SRAM macros have only a typical timing view and no power
-model, so every timing, power and IR figure that involves them is an
-estimate. Run 018 (commit bd9e11b, a fresh clone whose build folder kept
-run 017's base stages by their content hashes) signed off the base again with
-`signoff run signoff/alu_tile.toml --release` (**SIGNOFF PASS**, the same
-figures), and built revision A on the fixed base with the ECO scripts of that
-commit; its column comes from `signoff run signoff/alu_tile_eco_a.toml
---release` on that build (**SIGNOFF PASS**). Revision B is not built: its
-routing rounds did not converge in run 018 (see Status), so the table has no
-column for it.
+Figures come from run 024 (records in runs/): one `make signoff
+FLOW_THREADS=12 ECO_THREADS=8 THREADS=5` from a fresh clone and an empty
+build folder, at commit c3db2c8 for every file that the run read (runs/024
+says how the clone moved from 4f5b892 during the base's detailed routing). It
+built the base to GDS with its fix stage and revision A on the fixed base,
+and gave **SIGNOFF PASS** for both, from the make's sign-off runs and again
+from `signoff run ... --release`. Revision B's routing did not converge, so
+revision B is not built and the table has no column for it (see Status).
+Every figure equals run 017's for the base and run 018's for revision A.
+Timing uses wires extracted from the routed database. The SRAM macros have
+only a typical timing view and no power model, so every timing, power and IR
+figure that involves them is an estimate.
 
-| Target | Specification | Base, fixed (runs 017 and 018) | Revision A (run 018) |
+| Target | Specification | Base, fixed (run 024) | Revision A (run 024) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS in run 017 and with `--release` in run 018: 28 passed; not applicable: lock (the runs' clones lay outside the checkout; `--only lock` in the checkout passes), frozen, antenna, rebuilt, levels, faults | PASS with `--release`: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults |
+| Sign-off verdict | SIGNOFF PASS | PASS from the make and with `--release`: 29 passed; not applicable: lock (the run's clone lay outside the checkout; `signoff lock` in the checkout passes), frozen, antenna, levels, faults | PASS from the make and with `--release`: 30 passed; not applicable: lock, antenna, levels, faults |
 | Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps |
 | Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps |
 | EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) | spent by ECO A: its result registers carry the ordinary 30 ps of uncertainty, and the worst setup path above is the base's |
@@ -69,94 +64,42 @@ column for it.
 
 ## Status
 
-**The base tile is signed off**: one `make signoff` of commit 412afb5 from
-an empty build folder (run 017) built the tile, ran the fix stage and gave
-SIGNOFF PASS with `signoff run signoff/alu_tile.toml`, and the project's own
-checks passed on the same database (four-state reset, scan shift,
-check-layout, clock reports at SS and FF, EX5 reserve). signoff/pending is
-empty. The run reproduced run 011's databases byte for byte up to detailed
-routing and the figures of run 012's sign-off. The make itself ended with an
-error, because its last step counted the verdicts of the two revisions that
-`REVISIONS=` leaves out as missing; that step is corrected (runs/017) and the
-run was not repeated. It took 6 hours 12 minutes on this machine, of which
-3 hours 39 minutes were detailed routing on 12 threads (9,589 s in run 011 on
-the machine of that day).
+**The base tile and revision A are signed off with the release bars.** In
+run 024, one `make signoff` from an empty build folder built the base, ran
+its fix stage and built revision A on the fixed base. The make's sign-off
+runs gave SIGNOFF PASS for both, and so did `signoff run --release` on each
+(the base from the clone, revision A from a patched copy of its own). The
+project's own checks passed on both: four-state reset, scan shift with every
+SRAM held, check-layout, clock reports at SS and FF, and the EX5 reserve of
+the base (+124.4 ps). ECO A added 100 cells and moved none. The make now
+builds each configuration's views before its sign-off run, and the rebuilt
+check passed on both, so the committed views in views/fixed and views/eco_a
+are what make builds. The lock check is not applicable in a clone outside the
+checkout, and `signoff lock` in the checkout passes.
 
-**Revision A is signed off**, with the release bars: in run 018, `make
-eco-a` built it on the fixed base with the ECO scripts of commit bd9e11b, and
-`signoff run signoff/alu_tile_eco_a.toml --release` from its patched copy
-gave SIGNOFF PASS (29 passed; not applicable: lock, antenna, rebuilt,
-levels, faults). ECO A added 100 cells and moved none; equivalence against
-revision A's RTL passes; its worst setup slack is +23.1 ps at SS and its
-worst hold slack +8.7 ps at FF; its IR drop is 0.71% (5.0 mV). The figures
-equal run 014's, which used the scripts of commit 7f5e7be. The make's
-project checks passed on it (four-state reset on its RTL, scan shift with every SRAM held, check-layout with the same 16 chains, clock reports at SS and FF). `make views VIEWS_REVISION=eco_a`
-wrote its views in 658 s. The lock check is not applicable from the patched
-copy, which lies outside the checkout; the base's runs compare the same,
-unchanged limits file.
+**Revision B is not built, and release 1.0 is not made.** ECO B added 150
+cells and moved none, with +134.2 ps setup and +3.6 ps hold on its paths
+before routing, and its five flags lie before five different link select
+flops. Its routing rounds stopped after six (runs/024), with one marker of
+the router's check on a touched net: an M2 corner spacing between ex5_pack[0]
+and u_pack/net8347 in ALU 4, which the routing session never reports. Three
+methods have been tried. Rerouting the nets of each marker in whole moved the
+markers onto other held nets (runs/018). Keeping those nets as routed nets
+brought the markers down to this one (runs/020). Checking every marker again
+on two moved gcell grids (flow/check_regrid.tcl, this run) removes the check's
+false markers at its workers' edges, 8 of them around revision B's nets, but
+this marker is reported on every grid. The LEF's M2 corner spacing is 20 nm,
+and the marker's box is 5 nm by 18 nm. The item stands in signoff/pending
+(alu_tile_eco_b:routing). Revision B therefore has no sign-off run, own
+checks, views or rows in runs/signoff.csv.
 
-**Hand-off views are kept in the project.** The abstract views that a chip
-integrator takes, the LEF, the SDC of each mode and the Liberty models at
-SS, TT and FF, are committed for the base in views/fixed and for revision A
-in views/eco_a (735 kB each), each file headed by the make target and
-script that wrote it. `make views` wrote them from run 017's fixed database
-and run 018's revision A database, in 824 s and 865 s side by side, and every
-sign-off configuration holds them to a fresh `make views` through its
-rebuilt check: `signoff run signoff/alu_tile.toml --only rebuilt` passes on
-the base and from revision A's patched copy, and fails when one Liberty
-value moves by 1.4% or one line of the LEF or an SDC header changes.
-`make signoff` now builds each configuration's views before its sign-off
-run, a change tried only with stand-in commands so far. Revision B's views
-are missing until it is built, so its configuration fails the rebuilt check
-until then. GDS, netlist, SPEF and databases stay in the build folder.
-
-**Revision B is not built.** In run 018 the ECO script placed its five flags
-before five different free-running flops and added 150 cells (118 of the
-patch, 32 hold buffers), moving none, with +134.2 ps setup and +3.6 ps hold
-slack on the patch's paths before routing. The routing of its 242 touched
-nets did not converge there: the routing session held every other net as
-special wiring, against which the router applies no end-of-line or corner
-rule, and each round that released the nets of a marker rerouted them in
-whole, so the next round's markers lay on other held nets (27, 6, 5, 8 and 8
-markers, runs/018). Run 020 changed the method (flow/eco_route.tcl): a net
-named by a marker stays an ordinary routed net without guides, which the
-router must respect and cannot move, and a net that still shorts a touched
-net gets its guides back so that the router reroutes only its part inside a
-marker's window. Two probes that left every net, or every net near the
-touched ones, as an ordinary routed net took 66 and 44 minutes for the
-router's first pass over the die at up to 30 GB, and were stopped (runs/020).
-On run 018's patched database the rounds of the new method brought the
-markers that the router's check finds on touched nets from 23 after round 3
-to 2 after round 5 and 1 after round 6, with 11 to 23 minutes of routing and
-about 11 minutes of checking a round. The last one, an M2 corner spacing
-between ex5_pack[0] and a neighbouring net in ALU 4, has the same box after
-rounds 3, 5 and 6 and was never reported by the routing session, so the
-rounds stop there and the routing has not converged.
-Revision B therefore has no sign-off run, no own checks and no views yet, and
-whether its five flags lengthen five different chains is still not known.
-
-**Release 1.0 has not been made.** The base and revision A pass the release
-bars; revision B is not built. One `make signoff` of all three from an empty
-folder would take about 8.5 hours on this machine (the base alone took 6
-hours 12 minutes in run 017, of which 3 hours 39 minutes were detailed
-routing), more than a working session, and run 018 kept the base's stages of
-run 017 instead. The sign-off command takes `--release` and `--record` only
-in separate runs, so revision B, once built, needs a `--record` run and its
-rows in runs/signoff.csv before its `--release` run.
-
-**The base was rebuilt on a new machine (run 022).** The build folder of
-runs 017 to 021 was lost with the machine that held it, so no revision
-database exists at this commit. `make fix FLOW_THREADS=12` of commit d62c47d
-from an empty folder rebuilt run 017's databases byte for byte through the
-clock tree and again after detailed routing, with the same router counts.
-This machine runs the same steps 2.4 to 2.7 times faster: detailed routing
-took 1 hour 18 minutes against 3 hours 39 minutes. A release run would
-therefore take about 4 to 4.5 hours here by the stage times of runs/021, an
-estimate that no whole run has measured. A second build of the same commit
-with one site of padding on each side of every cell (runs/022) cut the
-router's first-pass markers by only 4% (21,283 against 22,233) but converged
-faster, in 57 minutes, and kept every flow figure. It is not taken into the
-base, because the base would need to be signed off again.
+**A release run fits a working session on this machine.** Run 024's make
+took 3 hours 47 minutes, of which the base took 1 hour 48 minutes to its fix
+stage (detailed routing 1 hour 7 minutes), revision A 41 minutes beside the
+base's sign-off, and revision B's six rounds 70 minutes beside revision A's
+sign-off. With revision B's report, fix stage, views and sign-off taken at
+revision A's times, a whole release run would take about 4 hours 35 minutes,
+an estimate from the step times, against the 6 hours of a working session.
 
 Closed at this commit:
 
@@ -165,8 +108,10 @@ Closed at this commit:
 - The full-size RTL, frozen at commit 7edea9e and changed after freeze for the
   reasons in doc/spec.rst (RTL freeze).
 - Timing at every corner in both modes, slew, IR drop, DRC, routing and every
-  other sign-off check on the base (run 017, one `make signoff` from an
-  empty build folder).
+  other sign-off check on the base and on revision A, with the release bars
+  (run 024, one `make signoff` from an empty build folder).
+- Hand-off views of the base and revision A (views/fixed, views/eco_a), held
+  to what make builds by each configuration's rebuilt check (run 024).
 - The power grid with straps on every layer from M5 to M9, each pair of
   layers joined at its own cut pitch (doc/spec.rst, Power grid).
 - The fix stage inside `make fix` and `make signoff`: it repairs slew, setup
@@ -176,6 +121,13 @@ Closed at this commit:
   routes again in rounds where a marker remains (runs/012, runs/014).
 - `make ex5-reserve` (+124.4 ps on the base), `make scan-shift` with the SRAM
   enable check, and the static IR check before the tree.
+- `make check-regrid`: the router's check on moved gcell grids, which revision
+  B's rounds use, drops the check's false markers at its workers' edges and
+  keeps every short of an M2 wire laid across the box, on the flow's gcd
+  example and on the base (runs/024).
+- A release run within a working session: 3 hours 47 minutes for the base,
+  revision A and revision B's rounds in run 024, about 4 hours 35 minutes with
+  revision B's remaining steps (an estimate).
 - ECO A and ECO B as patches in eco/, each passing the bench on its patched
   copy, and the ECO scripts flow/eco_a.tcl and flow/eco_b.tcl with their
   patch netlists; doc/integration.rst for chip integration.
@@ -189,17 +141,19 @@ Closed at this commit:
 
 Open:
 
-- Revision B: not built, signed off or handed off. Its routing rounds
-  (flow/eco_route.tcl, runs/020) left 1 marker on a touched net after six
-  rounds, one that the routing session never reports. The router's check of the saved wires also reports markers that
-  the routing session did not, one of them an M2 short against a held wire,
-  for which no cause was found, and 13 markers between touched nets only,
-  which are left to the sign-off command's routing check.
-- Release 1.0: not made. `signoff run --release` passes on the base and on
-  revision A (run 018). By the stage times of runs 017 and 018, one `make
-  signoff` of all three from an empty build folder took about 10.5 hours on
-  the machine of those runs (runs/021) and would take about 4 to 4.5 hours on
-  the present one (runs/022, an estimate). Revision B must converge first.
+- Revision B: not built, signed off or handed off (signoff/pending,
+  alu_tile_eco_b:routing). After six routing rounds the router's check of the
+  saved wires finds one M2 corner spacing marker on a touched net, at x
+  67.307 um, y 170.964 um, which the routing session never reports and which
+  every moved grid reports again (runs/024). Which corner the check measures
+  there was not found, and the wire repair that it needs was not tried. The
+  router's check of the saved wires also finds shorts against held wires that
+  the routing session did not report (round 3 of runs/020 and runs/024),
+  which later rounds clear; their cause was not found.
+- Release 1.0: not made, because revision B is not built. `signoff run
+  --release` passes on the base and on revision A (run 024).
+- The time of a whole release run with revision B is an estimate (about 4
+  hours 35 minutes); no run has measured it.
 - After the first pass of detailed routing, 58% of the markers lie on M2, at
   pin access. Cell padding removed only 4% of them (runs/022), so abutting
   cells are not their main cause. After the second pass, 560 of the 581 M3
@@ -207,8 +161,6 @@ Open:
 - Revision A keeps the routing rounds of run 018 (the fix stage's, which
   reroute the nets of each marker in whole). It converged with them in five
   rounds; the method of revision B was not tried on it.
-- `make signoff` now builds each revision's views before its sign-off run.
-  Only stand-in commands have run that order; no whole `make signoff` has.
 - The router's own check reports markers between untouched nets around the
   routed nets of the fix stage and the ECOs (274 distinct markers in the 18
   tiles of the base's fix stage, 164 around ECO A's nets, including the one
@@ -225,8 +177,10 @@ Open:
   base's judged windows) and does not judge.
 - The clk registers spread over 113 ps at SS and the tree needed 1,646 hold
   buffers, against the aims of 60 ps and 1,000 (runs/011).
-- Detailed routing took 153 minutes on 12 threads in run 011 and 219 minutes
-  in run 017 on this machine, with the same passes and the same result.
+- Detailed routing takes 67 to 78 minutes on 12 threads on the present
+  machine (runs 022 and 024), with the passes of runs 011 and 017, which took
+  153 and 219 minutes on earlier machines. Run 024 did not take cell padding
+  into the base (runs/022).
 - The clk trunk has double spacing at the default width and runs from M4 up,
   where the plan names double width on M6 and M7 (run 008).
 - The DRC deck runs on 65 of the 324 windows of 10 um. That is the sign-off
@@ -279,7 +233,7 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | `make mutant-proof` | Formal proof (SymbiYosys, about 30 s) that the surviving mutant matches the RTL in the control clock domain after a core reset of `FORMAL_RESET_CYCLES` cycles (3); it fails on an undecided proof, a missing tool or a time-out |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, each from the previous database; `finish` also writes the GDS |
 | `make fix` | Timing repair on the routed database with extracted wires, reroute of the touched nets in rounds checked by the router's own rules, and its own final report and GDS |
-| `make picture` | The routed layout picture, doc/images/routed.png, from the final GDS |
+| `make picture` | The routed layout picture, doc/images/routed.png, from the fixed GDS, or doc/images/routed_eco_b.png from revision B's with `PICTURE_REVISION=eco_b` |
 | `make views`, `make views-all` | Hand-off views of one revision (`VIEWS_REVISION=fixed`, `eco_a` or `eco_b`) or of all three, into build/views/: GDS, SPEF, LEF, netlist, SDC by mode, Liberty by corner, each corner in a session of its own |
 | `make views-update` | Copies one revision's LEF, SDC and Liberty views from build/views/ into views/, where the sign-off command's rebuilt check holds them |
 | `make early` | `signoff run --early` on the placed database |
@@ -287,6 +241,7 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | `make check-layout` | The final database against the SLVT share, utilization, pin edges and layers and the scan chains |
 | `make clock-report` | Clock insertion, skew, SRAM clock offset and port-register skew, one corner per session |
 | `make scan-shift` | Shifts a random sequence through every scan chain of the final netlist in Icarus, with every SRAM held disabled and unchanged |
+| `make check-regrid` | The router's check on moved gcell grids (flow/check_regrid.tcl), which revision B's routing rounds use, on a box of the final database: it must drop the markers that lie at the check's worker edges and keep every short of an M2 wire laid across the box |
 | `make ex5-reserve` | Setup slack at SS with extracted wires of every path through a narrowing into an ALU result register, against the 100 ps reserve |
 | `make eco-a-source` | Copies the tree to build/eco_a/src and applies the ECO A patches (rounding half to even) |
 | `make eco-a-model`, `make eco-a-bench` | Model self-test and testbench on the patched copy, the testbench through signoff/alu_tile_eco_a.toml |
