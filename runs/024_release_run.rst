@@ -182,6 +182,67 @@ released nets in whole (run 018), keeping them as routed nets (run 020), and
 this run's check on moved gcell grids, which removes the check's false
 markers but not this one.
 
+Probe: revision B past the stop
+-------------------------------
+
+To learn what else revision B needs, its build was taken past the stop by
+hand in the same build folder, as a probe and not as a build by make. A save
+script of the probe's own (not kept in the repository) ran flow/eco_save.tcl
+on round 6's wires and left the one marker out of the check's report, so
+that the database was written. The eco stage's final report and GDS, then the
+fix stage, revision B's RTL synthesis, ``make views VIEWS_REVISION=eco_b``
+and ``signoff run signoff/alu_tile_eco_b.toml -j 8`` from its patched copy
+followed (22:00 to 23:10).
+
+The fix stage changed 46 cells (hold and slew repair) and routed 36 nets in
+rounds: the router's check found 1, 4 and 0 markers on routed and held nets,
+so it converged in its third round. Revision B's own checks on the probe's
+database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - four-state reset
+     - passes on revision B's RTL
+   * - check-layout
+     - passes. 16 chains, 9,834 scan flops. The flags lengthen chain 10 from
+       648 to 651 flops (flags 0 to 2) and chain 11 from 647 to 649 (flags 3
+       and 4); every other chain keeps its length
+   * - scan shift
+     - fails as the make runs it, because it holds the traced chains to the
+       stitch step's report, which has the base's lengths. With
+       ``STITCH_REPORT=`` (chains traced from the netlist alone) it passes:
+       every chain shifts with 0 unknown and 0 mismatched bits, and no SRAM is
+       enabled or changed. scripts/signoff.sh now runs revision B's shift
+       that way
+   * - clock reports at SS and FF
+     - pass. At SS the registers' insertion delay is 425.0 to 532.9 ps (mean
+       466.4, skew 108.0 ps), the SRAM clock pins 396.0 to 454.9 ps
+
+The sign-off run on the probe's database (``-j 8``, its own ``--out``) gave,
+among its first results::
+
+    PASS  equiv        6 of 6 items passed, 142 s
+    FAIL  parasitics   0 of 3 items passed, 154 s
+            fail SS: 54 of 71465 loaded nets have no or partial parasitics (unrouted or open?): result\[10\], result\[11\], result\[22\], result\[23\], result\[24\] and 49 more
+    PASS  slack        36 of 36 items passed, 164 s
+    PASS  frozen       6 of 6 items passed, 215 s
+    FAIL  lvs          5 of 7 items passed, 308 s
+            fail shorts: 2 shorts: net8492 to the inside of u_config/saturation_flags[4]$_SDFF_PP0_, g_slice[3].u_slice/u_alu/u_pack/packed_result[1] to the inside of u_config/saturation_flags[3]$_SDFF_PP0_
+            fail opens: 54 of 71471 nets open: net12288 (u_config/eco_b_169/A2 on M1 at 45.225 163.197 um does not reach u_config/eco_b_133/A), g_slice[1].u_slice/u_alu/ex5_pack[1] (...)
+    PASS  gatesim      24 of 24 items passed, 716 s
+
+So revision B's database needs more than the one marker. Two wires of
+untouched nets run inside the new flag flops 3 and 4, which ECO B placed
+where those wires already lay, and 54 nets are open, among them touched nets
+of the patch (net12288, ex5_pack[1] of ALU 1) and result nets that the ECO did
+not touch (result[10] and others, which the fix stage may have rerouted). The
+router's check of the saved wires did not report these. Which step opened
+them was not found. PROBE_TAIL
+
 Check on moved gcell grids
 --------------------------
 
@@ -219,8 +280,9 @@ the sign-off routing check, which leaves edge markers out, passes the base.
 Not run
 -------
 
-Revision B has no database, sign-off run, own checks or views, and runs/signoff.csv has no rows for it.
-The wire fix that revision B's last marker needs was not
-tried. Which shape forms the corner at x 67.312 um was not found. The moved
+Revision B has no database built by make, and no views or rows in
+runs/signoff.csv. The probe's database is not a build of make, and its views
+were not committed. The wire fix that revision B's last marker needs, and the
+repair of the probe's opens and shorts, were not tried. Which shape forms the corner at x 67.312 um was not found. The moved
 grids were not tried on the base's fix stage or on revision A's rounds, whose
 results stand as they were.

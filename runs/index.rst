@@ -691,3 +691,23 @@ something are beside this file.
      - 
      - 
      - 024
+   * - 024e
+     - Revision B in 024a: ECO B added 150 cells and moved 0; routing rounds with the check on moved gcell grids left 23, 2 and 1 markers after rounds 3, 5 and 6 (8 worker-edge markers dropped in each save); stopped in round 7 (FLW-0988) on the M2 corner spacing of run 020
+     - ECO routing
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 024
+   * - 024f
+     - Probe: revision B built past the stop by hand with that marker left out; fix stage converged in round 3 (46 cells changed); sign-off LVS found 54 open nets and 2 shorts against the new flag flops, parasitics missing on the same nets; setup, equivalence, frozen and gate-level checks passed; own checks: flags lengthen chains 10 and 11 to 651 and 649
+     - probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 024

@@ -80,7 +80,11 @@ read_verdict() {
 # Run the project's own checks on one revision's database
 own_checks() {
     local label="$1" database="$2"
-    own_check "$label:scan-shift" make -s scan-shift ODB="$database"
+    # Revision B's flags lengthen two chains after stitching, so its shift
+    # traces the chains from the netlist without the stitch step's report
+    local stitch=()
+    [ "$label" = eco_b ] && stitch=(STITCH_REPORT=)
+    own_check "$label:scan-shift" make -s scan-shift ODB="$database" "${stitch[@]}"
     own_check "$label:check-layout" make -s check-layout LAYOUT_DATABASE="$database"
     own_check "$label:clock-report-slow" make -s clock-report CORNER=slow LAYOUT_DATABASE="$database"
     own_check "$label:clock-report-fast" make -s clock-report CORNER=fast LAYOUT_DATABASE="$database"

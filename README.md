@@ -91,7 +91,13 @@ false markers at its workers' edges, 8 of them around revision B's nets, but
 this marker is reported on every grid. The LEF's M2 corner spacing is 20 nm,
 and the marker's box is 5 nm by 18 nm. The item stands in signoff/pending
 (alu_tile_eco_b:routing). Revision B therefore has no sign-off run, own
-checks, views or rows in runs/signoff.csv.
+checks, views or rows in runs/signoff.csv. A probe that took revision B's
+build past the stop by hand, with that marker left out, showed that its
+database needs more: the sign-off command's LVS trace found 54 open nets and
+2 shorts, where wires of untouched nets run inside two of the new flag flops,
+none of which the router's check of the saved wires reported. Its timing,
+equivalence, frozen and gate-level checks passed, and its own checks showed
+that the flags lengthen chain 10 to 651 flops and chain 11 to 649 (runs/024).
 
 **A release run fits a working session on this machine.** Run 024's make
 took 3 hours 47 minutes, of which the base took 1 hour 48 minutes to its fix
@@ -146,7 +152,9 @@ Open:
   saved wires finds one M2 corner spacing marker on a touched net, at x
   67.307 um, y 170.964 um, which the routing session never reports and which
   every moved grid reports again (runs/024). Which corner the check measures
-  there was not found, and the wire repair that it needs was not tried. The
+  there was not found, and the wire repair that it needs was not tried. A
+  probe past the stop (runs/024) found 54 open nets and 2 shorts against
+  the new flag flops in the LVS trace, whose cause was not found either. The
   router's check of the saved wires also finds shorts against held wires that
   the routing session did not report (round 3 of runs/020 and runs/024),
   which later rounds clear; their cause was not found.
