@@ -192,7 +192,7 @@ on round 6's wires and left the one marker out of the check's report, so
 that the database was written. The eco stage's final report and GDS, then the
 fix stage, revision B's RTL synthesis, ``make views VIEWS_REVISION=eco_b``
 and ``signoff run signoff/alu_tile_eco_b.toml -j 8`` from its patched copy
-followed (22:00 to 23:10).
+followed (21:47 to 22:58).
 
 The fix stage changed 46 cells (hold and slew repair) and routed 36 nets in
 rounds: the router's check found 1, 4 and 0 markers on routed and held nets,
@@ -239,9 +239,23 @@ So revision B's database needs more than the one marker. Two wires of
 untouched nets run inside the new flag flops 3 and 4, which ECO B placed
 where those wires already lay, and 54 nets are open, among them touched nets
 of the patch (net12288, ex5_pack[1] of ALU 1) and result nets that the ECO did
-not touch (result[10] and others, which the fix stage may have rerouted). The
-router's check of the saved wires did not report these. Which step opened
-them was not found. PROBE_TAIL
+not touch (result[10] and others, which the fix stage may have rerouted). The run ended::
+
+    FAIL  drc          3 of 4 items passed, 947 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (67.31, 170.97) in alu_tile; stock blocks have none
+    FAIL  routing      3 of 6 items passed, 1209 s
+            fail rules/Corner_Spacing/M2: 1 ...: g_slice[4].u_slice/u_alu/ex5_pack[0] and g_slice[4].u_slice/u_alu/u_pack/net8347 at 67.309 170.973 um
+            fail rules/Short/M2: 2 ...: g_slice[3].u_slice/u_alu/u_pack/packed_result[1] and inst:u_config/saturation_flags[3]$_SDFF_PP0_ at 46.125 162.189 um, inst:u_config/saturation_flags[4]$_SDFF_PP0_ and net8492 at 43.821 159.381 um
+    SIGNOFF FAIL alu_tile_eco_b (not signed off): 24 passed; failed: routing, drc, lvs, parasitics, rebuilt, record; not applicable: lock, antenna, levels, faults
+
+The kit's DRC deck reports the last marker as M2.S.6, a corner-to-corner
+spacing below 20 nm, so it is a real break of the kit's rule and not a
+disagreement between checks. The two shorts are M2 wires of untouched nets
+over the new flag flops 3 and 4. The save's check sees them, but counts
+them with the markers elsewhere because they name no routed net, only an
+instance of the patch. Which step opened the 54 nets was not found. The
+rebuilt and record checks fail because revision B has no committed views or
+rows.
 
 Check on moved gcell grids
 --------------------------

@@ -702,7 +702,7 @@ something are beside this file.
      - 
      - 024
    * - 024f
-     - Probe: revision B built past the stop by hand with that marker left out; fix stage converged in round 3 (46 cells changed); sign-off LVS found 54 open nets and 2 shorts against the new flag flops, parasitics missing on the same nets; setup, equivalence, frozen and gate-level checks passed; own checks: flags lengthen chains 10 and 11 to 651 and 649
+     - Probe: revision B built past the stop by hand with that marker left out; fix stage converged in round 3 (46 cells changed); SIGNOFF FAIL (24 passed): DRC M2.S.6 at the marker, 54 open nets, 2 M2 shorts over the new flag flops 3 and 4, parasitics missing on the open nets, no views or rows; setup, equivalence, frozen and gate-level checks passed; own checks: flags lengthen chains 10 and 11 to 651 and 649
      - probe
      - 
      - 

@@ -90,16 +90,20 @@ on two moved gcell grids (flow/check_regrid.tcl, this run) removes the check's
 false markers at its workers' edges, 8 of them around revision B's nets, but
 this marker is reported on every grid. The LEF's M2 corner spacing is 20 nm,
 and the marker's box is 5 nm by 18 nm. The item stands in signoff/pending
-(alu_tile_eco_b:routing). Revision B therefore has no sign-off run, own
-checks, views or rows in runs/signoff.csv. A probe that took revision B's
+(alu_tile_eco_b:routing). Revision B therefore has no database built by make,
+no sign-off of one, no views and no rows in runs/signoff.csv. A probe that took revision B's
 build past the stop by hand, with that marker left out, showed that its
-database needs more: the sign-off command's LVS trace found 54 open nets and
-2 shorts, where wires of untouched nets run inside two of the new flag flops,
-none of which the router's check of the saved wires reported. Its timing,
-equivalence, frozen and gate-level checks passed, and its own checks showed
-that the flags lengthen chain 10 to 651 flops and chain 11 to 649 (runs/024).
+database needs more. Its sign-off run failed (SIGNOFF FAIL, 24 passed):
+the kit's DRC deck reports the marker as M2.S.6, a corner-to-corner spacing
+below 20 nm, so it is a real break of the kit's rule; the LVS trace and the
+routing check found 54 open nets; and M2 wires of untouched nets run over
+two of the new flag flops (2 shorts), which the save's check saw but counted
+among the markers elsewhere because they name only a patch instance. Its
+timing, equivalence, frozen and gate-level checks passed, and its own checks
+showed that the flags lengthen chain 10 to 651 flops and chain 11 to 649
+(runs/024).
 
-**A release run fits a working session on this machine.** Run 024's make
+**A release run would fit a working session on this machine.** Run 024's make
 took 3 hours 47 minutes, of which the base took 1 hour 48 minutes to its fix
 stage (detailed routing 1 hour 7 minutes), revision A 41 minutes beside the
 base's sign-off, and revision B's six rounds 70 minutes beside revision A's
@@ -152,9 +156,12 @@ Open:
   saved wires finds one M2 corner spacing marker on a touched net, at x
   67.307 um, y 170.964 um, which the routing session never reports and which
   every moved grid reports again (runs/024). Which corner the check measures
-  there was not found, and the wire repair that it needs was not tried. A
-  probe past the stop (runs/024) found 54 open nets and 2 shorts against
-  the new flag flops in the LVS trace, whose cause was not found either. The
+  there was not found, and the wire repair that it needs was not tried. The
+  kit's DRC deck reports the same place as M2.S.6 (runs/024). A probe past
+  the stop also found 54 open nets, whose cause was not found, and 2 shorts
+  where the ECO placed flag flops under M2 wires of untouched nets. ECO B's
+  placement must keep clear of existing wires, and the save's check must
+  count a marker that names a patch instance. The
   router's check of the saved wires also finds shorts against held wires that
   the routing session did not report (round 3 of runs/020 and runs/024),
   which later rounds clear; their cause was not found.
