@@ -761,3 +761,23 @@ something are beside this file.
      - 0
      - 
      - 025
+   * - 026a
+     - Release 1.0: make signoff FLOW_THREADS=12 ECO_THREADS=8 THREADS=5 SIGNOFF_ARGS=--release from a fresh clone of a2f1296 and an empty build folder; 4 h 29 min, peak 32.5 GB; base (29 passed), revision A (30) and revision B (30) SIGNOFF PASS with the release bars; every own check passes; databases and netlists equal runs 024 and 025 byte for byte
+     - release
+     - +23.1 (base), +23.1 (A), +8.1 (B)
+     - 
+     - +8.6 (base), +8.7 (A), +6.5 (B)
+     - 0
+     - 0
+     - 10,264 (base), 10,274 (A), 10,290 (B)
+     - 026
+   * - 026b
+     - signoff lock in the checkout at a2f1296: LOCK PASS; make release-manifest in the release clone lists the GDS, netlist, SPEF and database of all three
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 026

@@ -13,28 +13,27 @@ clock loads programs and tables and reads status.
 
 The routed tile, north up (`make picture`, scripts/gds_picture.py): left the
 base from the fixed GDS of run 017, right revision B from its GDS of run 025
-(`make picture PICTURE_REVISION=eco_b`). M3 to M5 in blues, M6 orange, M7 red
+(`make picture PICTURE_REVISION=eco_b`). Release 1.0 (run 026) rebuilt both
+layouts with the same shapes. M3 to M5 in blues, M6 orange, M7 red
 and the M9 supply straps grey. The M7 supply straps stand every 10.8 um among
 the M7 wire over the middle of the tile, and the SRAM columns lie along the
 long edges. The ECOs' few hundred cells and nets do not show at this scale.
 
 ## Targets and results
 
-Figures come from run 025 (records in runs/): one `make signoff
-FLOW_THREADS=12 ECO_THREADS=8 THREADS=5` at commit 67f51b2, in the clone of
-run 024 with its build folder, which rebuilt the base's fix stage, revision A
-and revision B and ran the sign-off command on all three. The base's stages up
-to its routed GDS were kept from run 024, since no file that they read had
-changed. Revision B's views were then committed (6038fa7), its figures
-recorded with `--record` (32952bb), and `signoff run --release` was run at
-32952bb on each configuration. The base's and revision A's figures equal runs
-017, 018 and 024. Timing uses wires extracted from the routed database. The
-SRAM macros have only a typical timing view and no power model, so every
-timing, power and IR figure that involves them is an estimate.
+Figures come from run 026, release 1.0 (records in runs/): one `make signoff
+FLOW_THREADS=12 ECO_THREADS=8 THREADS=5 SIGNOFF_ARGS=--release` from a fresh
+clone of commit a2f1296 and an empty build folder, which built the base,
+revision A and revision B and ran the sign-off command with the release bars
+on all three. It took 4 hours 29 minutes. Its routed databases and netlists
+equal those of runs 024 and 025 byte for byte, so every figure equals those
+runs'. Timing uses wires extracted from the routed database. The SRAM macros
+have only a typical timing view and no power model, so every timing, power
+and IR figure that involves them is an estimate.
 
-| Target | Specification | Base, fixed (run 025) | Revision A (run 025) | Revision B (run 025) |
+| Target | Specification | Base, fixed (run 026) | Revision A (run 026) | Revision B (run 026) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS from the make and with `--release`: 29 passed; not applicable: lock (the clone lies outside the checkout; `signoff lock` in the checkout passes), frozen, antenna, levels, faults | PASS from the make and with `--release`: 30 passed; not applicable: lock, antenna, levels, faults | PASS with `--release`: 30 passed; not applicable: lock, antenna, levels, faults. The make's own run failed only where revision B was new (its views and rows were not yet committed, and its pending routing row no longer applied), and the `--record` run passed every other check |
+| Sign-off verdict | SIGNOFF PASS | PASS with `--release` in the release make: 29 passed; not applicable: lock (the clone lies outside the checkout; `signoff lock` in the checkout passes), frozen, antenna, levels, faults | PASS with `--release` in the release make: 30 passed; not applicable: lock, antenna, levels, faults | PASS with `--release` in the release make: 30 passed; not applicable: lock, antenna, levels, faults |
 | Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps | func: +8.1 ps at SS, into saturation flag 1 (TT +209.7, FF +274.5); shift: +781.7 ps |
 | Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps | func: +34.6, +20.2, +6.5 ps; shift: +12.8, +13.1, +6.5 ps |
 | EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) | spent by ECO A: its result registers carry the ordinary 30 ps of uncertainty, and the worst setup path above is the base's | as revision A |
@@ -65,9 +64,10 @@ timing, power and IR figure that involves them is an estimate.
 
 ## Status
 
-**The base tile and revisions A and B are signed off with the release
-bars.** Run 025's make rebuilt the base's fix stage, revision A and revision
-B, and `signoff run --release` gave SIGNOFF PASS on each at commit 32952bb:
+**Release 1.0 is made (run 026, commit a2f1296).** One `make signoff
+FLOW_THREADS=12 ECO_THREADS=8 THREADS=5 SIGNOFF_ARGS=--release` from a fresh
+clone and an empty build folder built the base, revision A and revision B in
+4 hours 29 minutes, and its `signoff run --release` gave SIGNOFF PASS on each:
 the base from the clone, each revision from a patched copy of its own. The
 project's own checks passed on all three: four-state reset, scan shift with
 every SRAM held, check-layout, clock reports at SS and FF, and the EX5 reserve
@@ -76,12 +76,9 @@ of the base (+124.4 ps). ECO A added 100 cells and moved none. ECO B added
 moved 2 resized cells. The committed views in views/fixed, views/eco_a and
 views/eco_b are what make builds (each configuration's rebuilt check). The
 lock check is not applicable in a clone outside the checkout, and `signoff
-lock` in the checkout passes.
-
-**Release 1.0 is not made.** It needs one `make signoff` of all three from a
-fresh clone and an empty build folder, then `signoff run --release` on each
-and `signoff lock`. Run 025 built only the fix stage onwards (2 hours 46
-minutes), on the base's routed stages of run 024.
+lock` in the checkout at a2f1296 passes. `make release-manifest` listed the
+size and SHA-256 of each configuration's GDS, netlist, SPEF and routed
+database, which stay in the build folder (runs/026).
 
 **What closed revision B (runs/025).** Run 024's probe past revision B's
 routing stop had found 54 open nets, 2 M2 shorts and one M2.S.6 corner
@@ -115,11 +112,14 @@ Closed at this commit:
   reasons in doc/spec.rst (RTL freeze).
 - Timing at every corner in both modes, slew, IR drop, DRC, routing and every
   other sign-off check on the base and on revisions A and B, with the release
-  bars (run 025; the base and revision A also in run 024, one `make signoff`
-  from an empty build folder).
+  bars, from one `make signoff` of all three from an empty build folder
+  (release 1.0, run 026).
 - Hand-off views of the base and both revisions (views/fixed, views/eco_a,
   views/eco_b), held to what make builds by each configuration's rebuilt
-  check (run 025).
+  check (run 026).
+- A release run within a working session: 4 hours 29 minutes for the whole
+  make on 15 cores (run 026), of which the base's detailed routing took 1 hour
+  12 minutes and revision B's ECO 1 hour 15 minutes.
 - The power grid with straps on every layer from M5 to M9, each pair of
   layers joined at its own cut pitch (doc/spec.rst, Power grid).
 - The fix stage inside `make fix` and `make signoff`: it repairs slew, setup
@@ -149,17 +149,11 @@ Closed at this commit:
 
 Open:
 
-- Release 1.0: not made. One `make signoff` from a fresh clone and an empty
-  build folder has not built all three; `signoff run --release` passes on
-  each configuration (run 025). With every configuration's views and rows now
-  committed, `make signoff FLOW_THREADS=12 ECO_THREADS=8 THREADS=5
-  SIGNOFF_ARGS=--release` applies the release bars in the make's own
-  sign-off runs, and `signoff lock` and `make release-manifest` complete the
-  record.
-- The time of a whole release run is an estimate: run 024's base to its fix
-  stage (1 hour 48 minutes) and run 025's make from the fix stage on (2 hours
-  46 minutes) add up to about 4 hours 34 minutes, against the 6 hours of a
-  working session. No run has measured it in one piece.
+- Revision B synthesizes to 66,693 cells, fewer than revision A's 67,528,
+  although ECO B adds logic. Most of the difference lies in modules whose RTL
+  ECO B does not change (the crossbar selects and the decoder tables map to
+  2% to 3% less area in revision B). Why synthesis maps the same RTL
+  differently in the two designs was not examined (runs/026).
 - Revision B's worst setup slack at SS is +8.1 ps, into saturation flag 1
   from an ALU 0 result register, against the base's +23.1 ps. ECO B's script
   timed its patch at +134.2 ps before routing, without wires on its new nets;
