@@ -70,7 +70,15 @@ proc slice_net {block k name} {
 set ports [dict create]
 set select_bits {}
 for {set k 0} {$k < 5} {incr k} {
-  dict set ports "clamp\[$k\]" [slice_net $block $k u_narrowing/saturate]
+  dict set ports "saturate\[$k\]" [slice_net $block $k u_narrowing/saturate]
+  dict set ports "truncated_msb\[$k\]" [slice_net $block $k "u_narrowing/shifted\\\[16\\\]"]
+  dict set ports "rounded_msb\[$k\]" [slice_net $block $k "u_narrowing/rounded\\\[15\\\]"]
+  for {set bit 16} {$bit < 40} {incr bit} {
+    dict set ports "accumulator_high\[[expr {24 * $k + $bit - 16}]\]" [slice_net $block $k "accumulator\\\[$bit\\\]"]
+  }
+  for {set bit 0} {$bit < 4} {incr bit} {
+    dict set ports "shift\[[expr {4 * $k + $bit}]\]" [slice_net $block $k "ex5_shift\\\[$bit\\\]"]
+  }
   for {set lane 0} {$lane < 2} {incr lane} {
     dict set ports "overflow\[[expr {2 * $k + $lane}]\]" \
       [slice_net $block $k "u_pack/g_lane\\\[$lane\\\].overflow"]

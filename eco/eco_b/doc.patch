@@ -164,7 +164,7 @@
     * - ``figure NAME VALUE``
       - A figure that the testbench measures and prints as
         ``FIGURE NAME VALUE``
-@@ -136,6 +136,17 @@
+@@ -136,6 +136,23 @@
       - Packed add and subtract with saturation, halving of operand a with
         rounding before the link word is added or subtracted, and the link
         word passed through three ALUs
@@ -179,6 +179,12 @@
 +       through a passing ALU. Run 13 loads results at the limits, leaves a
 +       narrowing clamp unloaded and computes overflowing lane sums under pack
 +       code 1, and sets no flag. Run 14 clamps all five ALUs
++   * - ``alu_saturation_round``
++     - Saturation flags beside the limits, all five ALUs on one entry: S =
++       Q(a) x I(b) + I(a) x 2^15 narrowed at shift 8, 1 or 15. Runs 0 to 4
++       round a truncated quotient of -32769 to -32768 and run 5 narrows
++       -32768 itself, with no flag; runs 6 and 7 clamp to -32768 and set
++       all five. Run 8 narrows 32767.25 with no flag, run 9 clamps 32767.5
     * - ``alu_accumulate``
       - 40-bit accumulator wrap after 512 and 1024 additions of 2^30
     * - ``agu_modes``

@@ -28,7 +28,7 @@
  
      # Butterfly whose W B leaves 16 bits while X and Y fit
      w32 = fft256.twiddles()[32]
-@@ -168,6 +170,20 @@
+@@ -168,6 +170,28 @@
          expected1 += [join(sat16(ai - wi), sat16(aq - wq)), join(sat16(half_i - wi), sat16(half_q - wq))]
      expect((case.lane_out0, case.lane_out1) == (expected0, expected1), "alu_pack matches saturating and halving packs")
  
@@ -41,6 +41,14 @@
 +    expect(sorted(expected[:5] + expected[9:13]) == sorted([1 << k for k in range(5)] + [1 << k for k in range(4)]),
 +           "each flag alone from the narrowing, and ALU0 to ALU3 from a link load")
 +    expect(expected[5:9] == [1 << k for k in range(1, 5)], "ALU1 to ALU4 alone from a lane sum")
++    case = cases["alu_saturation_round"]
++    expected = [run[4] for run in targeted.SATURATION_ROUND_RUNS]
++    got = [run["saturations"] for run in case.runs]
++    expect(got == expected, "alu_saturation_round flags %s" % " ".join("%02x" % flags for flags in got))
++    expect(all(run["status"] >> 7 & 1 == (run["saturations"] != 0) for run in case.runs),
++           "alu_saturation_round: status bit 7 is set exactly when a flag is")
++    narrowed = [join(run[3], 0) for run in targeted.SATURATION_ROUND_RUNS]
++    expect(case.lane_out0 == narrowed and case.lane_out1 == narrowed, "alu_saturation_round narrows to the limits")
 +    tile = Tile(table_depth=16)
 +    tile.saturation_flags = 0x15
 +    tile.ring_write(ADDR_CONTROL, 1 << 10)
@@ -74,7 +82,7 @@
  TABLE_BASE = {
 --- a/model/targeted.py
 +++ b/model/targeted.py
-@@ -216,6 +216,69 @@
+@@ -216,6 +216,114 @@
      )
  
  
@@ -141,14 +149,60 @@
 +    )
 +
 +
++# Saturation flags beside the negative limit: (operand a, operand b, shift, narrowed value, flags)
++# Every ALU forms S = Q(a) x I(b) + I(a) x 2^15 and narrows it. A truncated quotient of -32769
++# that rounds to -32768 lies in range and sets no flag.
++SATURATION_ROUND_RUNS = (
++    (join(-257, 32640), join(1, 0), 8, -32768, 0x00),      # -32768.5, a tie with an even result
++    (join(-257, 32704), join(1, 0), 8, -32768, 0x00),      # -32768.25
++    (join(-2, -1), join(1, 0), 1, -32768, 0x00),           # -32768.5
++    (join(-32768, -16384), join(1, 0), 15, -32768, 0x00),  # -32768.5
++    (join(-32768, -8192), join(1, 0), 15, -32768, 0x00),   # -32768.25
++    (join(-256, 0), join(1, 0), 8, -32768, 0x00),          # -32768, the limit itself
++    (join(-256, -192), join(1, 0), 8, -32768, 0x1F),       # -32768.75 rounds to -32769
++    (join(-256, -384), join(1, 0), 8, -32768, 0x1F),       # -32769.5, a tie with an even result of -32770
++    (join(255, 32576), join(1, 0), 8, 32767, 0x00),        # 32767.25
++    (join(255, 32640), join(1, 0), 8, 32767, 0x1F),        # 32767.5 rounds to 32768
++)
++
++
++def saturation_round_case():
++    """Saturation flags of narrowed values beside the limits, in every ALU at once."""
++    routes = {"RFA%d" % k: "IN0" for k in range(5)}
++    routes.update({"RFB%d" % k: "IN1" for k in range(5)})
++    routes["OUT0"] = "ALU0"
++    routes["OUT1"] = "ALU4"
++    writes, table_use, lane_in0, lane_in1 = [], [], [], []
++    for a, b, shift, _, _ in SATURATION_ROUND_RUNS:
++        narrowing = alu_entry({
++            k: AluSlice(mul_x="q", mul_y="i", add_en=1, addend="lane", shift=shift, pack="own_zero") for k in range(5)
++        })
++        program = Program()
++        program.emit(narrowing, RF_PLAIN, xbar_entry(routes), NO_ACCESS)
++        program.emit(*IDLE, op="STOP")
++        writes += program.image({})
++        table_use.append(program.table_use())
++        lane_in0.append(a)
++        lane_in1.append(b)
++    return Case(
++        name="alu_saturation_round",
++        writes=writes,
++        lane_in0=lane_in0,
++        lane_in1=lane_in1,
++        table_use=table_use,
++        notes="run r narrows entry r of targeted.SATURATION_ROUND_RUNS in every ALU; lane_out0 is RES0, lane_out1 RES4",
++    )
++
++
  def accumulate_case():
      """40-bit accumulator wrap: 512 and 1024 additions of 2^30."""
      clear = alu_entry({0: AluSlice(add_en=1, p_zero=1)})
-@@ -471,6 +534,7 @@
+@@ -471,6 +579,8 @@
          narrow_case(),
          round_tie_case(),
          pack_case(),
 +        saturation_case(),
++        saturation_round_case(),
          accumulate_case(),
          agu_case(),
          collision_case(),

@@ -113,11 +113,25 @@
  );
  
    logic [16:0] shifted;
-@@ -64,4 +65,6 @@
+@@ -16,6 +17,7 @@
+   logic        overflow;
+   logic        saturate;
+   logic [15:0] rounded;
++  logic        lowest;
+ 
+   // Shift with one guard bit below
+   assign shifted = 17'($signed({accumulator, 1'b0}) >>> shift);
+@@ -64,4 +66,12 @@
      .result (narrow)
    );
  
-+  assign clamp = saturate;
++  // Clamp the rounded quotient
++  // The saturation select also takes a truncated quotient of -32769 whose
++  // rounding carry brings it to -32768, which lies in range. The carry then
++  // reaches bit 15 of a truncated 0x7fff, and every accumulator bit from
++  // quotient bit 16 up is set.
++  assign lowest = ~truncated[15] & rounded[15] & (&(accumulator[39:16] | ~kept));
++  assign clamp = saturate & ~lowest;
 +
  endmodule
 --- a/rtl/alu_pack.sv

@@ -1,30 +1,36 @@
 // Sticky saturation flags of the five ALUs and their read (ECO B patch)
 //
 // The ECO script copies the synthesized cells of this module into the routed
-// revision A database. Each port is a net that exists there: the clamp and
-// lane overflow nets of each ALU, the EX5 pack codes, the pack enables, the
+// revision A database. Each port is a net that exists there: the saturation
+// select, the top bits of the truncated and rounded quotients, the upper
+// accumulator bits, the shift and the lane overflow nets of each ALU, the EX5 pack codes, the pack enables, the
 // inverted outputs of the link select, configuration address, state and
 // request registers, and the old D inputs of the answer registers, whose new
 // D inputs this module drives. Together with the registers that revision A
 // already has, the logic is that of the ECO B RTL (eco/eco_b/rtl.patch).
 module saturation_flags (
-  input  logic        clock,
-  input  logic [4:0]  clamp,
-  input  logic [9:0]  overflow,
-  input  logic [14:0] code,
-  input  logic [4:0]  enable,
-  input  logic [9:0]  select_n,
-  input  logic        core_reset,
-  input  logic        clear_n,
-  input  logic        decide_n,
-  input  logic        write_held_n,
-  input  logic [15:0] address_n,
-  input  logic [5:0]  answer_data_old,
-  input  logic        answer_done_old,
-  output logic [5:0]  answer_data_new,
-  output logic        answer_done_new
+  input  logic         clock,
+  input  logic [4:0]   saturate,
+  input  logic [4:0]   truncated_msb,
+  input  logic [4:0]   rounded_msb,
+  input  logic [119:0] accumulator_high,
+  input  logic [19:0]  shift,
+  input  logic [9:0]   overflow,
+  input  logic [14:0]  code,
+  input  logic [4:0]   enable,
+  input  logic [9:0]   select_n,
+  input  logic         core_reset,
+  input  logic         clear_n,
+  input  logic         decide_n,
+  input  logic         write_held_n,
+  input  logic [15:0]  address_n,
+  input  logic [5:0]   answer_data_old,
+  input  logic         answer_done_old,
+  output logic [5:0]   answer_data_new,
+  output logic         answer_done_new
 );
 
+  logic [4:0]      clamp;
   logic [4:0]      link_loaded;
   logic [4:0]      loaded_east;
   logic [4:0]      saturated;
@@ -34,13 +40,37 @@ module saturation_flags (
   logic            reading;
 
   // Flag a clamp in each ALU
+  // A clamp is decided on the rounded quotient. The saturation select also
+  // takes a truncated quotient of -32769 that the rounding carry brings to
+  // -32768, which lies in range.
   // A pack code of 1 or 2 loads the west link's narrowed value, so the clamp
   // of the ALU that drives the link is flagged; codes 1, 2 and 7 write the
   // own narrowed value, the others the lane sums.
   for (genvar k = 0; k < 5; k++) begin : g_alu
-    logic [2:0] alu_code;
-    logic       own_narrow;
-    logic       pack_saturated;
+    logic [2:0]  alu_code;
+    logic        own_narrow;
+    logic        pack_saturated;
+    logic [23:0] high;
+    logic [3:0]  alu_shift;
+    logic [23:0] upper_set;
+    logic        lowest;
+
+    assign high = accumulator_high[24*k+23:24*k];
+    assign alu_shift = shift[4*k+3:4*k];
+
+    // Accumulator bits 16 + j, from quotient bit 16 up
+    for (genvar j = 0; j < 24; j++) begin : g_upper
+      if (j < 15) begin : g_shifted_out
+        assign upper_set[j] = high[j] | (alu_shift > 4'(j));
+      end else begin : g_always_kept
+        assign upper_set[j] = high[j];
+      end
+    end
+
+    // The carry reaches bit 15 of a truncated quotient of 0x7fff, and every
+    // bit above is set: the truncated quotient is -32769
+    assign lowest = ~truncated_msb[k] & rounded_msb[k] & (&upper_set);
+    assign clamp[k] = saturate[k] & ~lowest;
 
     assign alu_code = code[3*k+2:3*k];
     assign own_narrow = (alu_code == 3'd1) | (alu_code == 3'd2) | (alu_code == 3'd7);

@@ -435,15 +435,16 @@
    // Case server
    // Cases are replayed by one process, so that run_case is expanded only once.
    string case_request_name = "";
-@@ -1685,6 +1936,7 @@
+@@ -1685,6 +1936,8 @@
        replay_case("alu_narrow", 1'b0);
        replay_case("alu_round_ties", 1'b0);
        replay_case("alu_pack", 1'b0);
 +      replay_case("alu_saturation", 1'b0);
++      replay_case("alu_saturation_round", 1'b0);
        replay_case("alu_accumulate", 1'b0);
        replay_case("index_error", 1'b0);
        replay_case("table_sweep", 1'b0);
-@@ -1754,6 +2006,7 @@
+@@ -1754,6 +2007,7 @@
      wait (test_go);
      if (test_name == "ring") begin
        test_ring();
