@@ -222,6 +222,8 @@ switch $step {
     if {$mode ni {func shift}} {
       fail "mode $mode is not func or shift"
     }
+    # The SDC files of the mode in the sign-off configuration (scripts/mode_sdc.py)
+    set sdc_files [required VIEWS_SDC]
     timed "reading the slow and fast Liberty" {
       source $::env(SCRIPTS_DIR)/read_liberty.tcl
     }
@@ -236,9 +238,16 @@ switch $step {
     # nothing, would leave a constraint out of the written file.
     set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
-    timed "reading the $mode constraints" {
+    timed "reading the $mode constraints from [join $sdc_files {, }]" {
       utl::redirectStringBegin
-      set failed [catch {read_sdc $project/flow/alu_tile.sdc} message]
+      set failed 0
+      foreach file $sdc_files {
+        if {[catch {read_sdc $project/$file} message]} {
+          set failed 1
+          set message "$file: $message"
+          break
+        }
+      }
       set messages [string trim [utl::redirectStringEnd]]
     }
     if {$failed} {

@@ -2,6 +2,9 @@
 
 # VIEWS_REVISION names the revision: fixed (the base), eco_a or eco_b
 VIEWS_REVISION ?= fixed
+# Sign-off configuration of the revision: each written mode's constraints come
+# from the SDC files that the configuration names for that mode
+VIEWS_CONFIG    = signoff/$(if $(filter fixed,$(VIEWS_REVISION)),alu_tile,alu_tile_$(VIEWS_REVISION)).toml
 VIEWS_BUILD     = $(FLOW_PROJECT)/build/views/$(VIEWS_REVISION)
 VIEWS_WORK      = $(VIEWS_BUILD)/work
 VIEWS_DATABASE ?= $(FLOW_BUILD)/results/asap7/alu_tile/$(VIEWS_REVISION)/6_final.odb
@@ -43,7 +46,9 @@ views:
 	fi
 	@$(call views_step,layout,layout)
 	@for mode in func shift; do \
-	  $(call views_step,constraints,constraints_$$mode,VIEWS_MODE=$$mode \
+	  sdc=$$($(FLOW_PYTHON) $(FLOW_PROJECT)/scripts/mode_sdc.py $(FLOW_PROJECT)/$(VIEWS_CONFIG) $$mode) || exit 1; \
+	  echo "views: $$mode mode from $$sdc ($(VIEWS_CONFIG))"; \
+	  $(call views_step,constraints,constraints_$$mode,VIEWS_MODE=$$mode VIEWS_SDC="$$sdc" \
 	    VIEWS_SPEF=$(VIEWS_BUILD)/alu_tile.spef) || exit 1; \
 	done
 	@for corner in slow typ fast; do \
