@@ -177,8 +177,9 @@ the same mean arrival.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released
-through a two-stage synchronizer in its domain (Interface, Clocks and resets).
+Each domain has its own active-low reset, synchronized to its clock on both
+edges by a two-stage synchronizer and applied synchronously (Interface, Clocks
+and resets).
 
 Core domain (``rst_n``)
    Hold ``rst_n`` low for at least three ``clk`` cycles with ``clk`` running.
@@ -189,7 +190,7 @@ Core domain (``rst_n``)
    the tables, so a program loaded before the reset runs again after it.
 
 Ring domain (``ring_rst_n``)
-   Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles with
+   Hold ``ring_rst_n`` low for at least four ``ring_clk`` cycles with
    ``ring_clk`` running. It clears the ring node and, through its own
    synchronizer into ``clk``, the core half of the configuration handshake,
    so ``clk`` must run too. In the first ring cycle after it ends, the node
@@ -205,8 +206,10 @@ Scan
 
 The tile has full mux-D scan in 16 chains, ``scan_in[j]`` to ``scan_out[j]``;
 chain 15 holds the ring domain's registers and the others the core domain's
-(Interface, Scan). Shift with ``scan_en`` at 1 and both clocks at 100 MHz; in
-shift mode every port has 5.0 ns of input and output delay on its clock.
+(Interface, Scan). Shift with ``scan_en`` at 1 and both clocks at 100 MHz, and
+hold ``rst_n`` and ``ring_rst_n`` high for the whole shift, as the shift mode's
+constraints assume; in shift mode every other port has 5.0 ns of input and
+output delay on its clock.
 While ``scan_en`` is 1 every clock gate is open and every SRAM is disabled, so
 a shift neither reads nor writes the memories. The scan flops drive their
 chains from an inverted output, so each chain inverts the data by the parity
@@ -257,7 +260,11 @@ Revisions
      - ECO A on the fixed base: the write-back narrowing of each ALU rounds
        half to even instead of half up (Interface, ALU function table). A
        patch of 20 cells in each ALU (100 in all) drives the carry-in of each
-       ALU's rounding increment. Pins, macros and the clock tree are unchanged.
+       ALU's rounding increment. The patch block ``round_carry``
+       (eco/eco_a/round_carry.sv) takes bits 13..0 of S, the shift, the guard
+       bit S[shift-1] (0 at a shift of 0) and the lowest kept bit S[shift], and
+       gives the carry-in of the rounding increment. Pins, macros and the clock
+       tree are unchanged.
        Run 018: 100 cells added, none moved, SIGNOFF PASS with the release
        bars; worst setup +23.1 ps at SS and worst hold +8.7 ps at FF, as in
        the base; the patch's own paths had 107.9 ps of setup slack before
@@ -268,7 +275,10 @@ Revisions
        written result and cleared by the ring's clear command and by the core
        reset; a saturation in the cycle of a clear sets the flag (Interface,
        Address map). The patch is 118 cells
-       (eco/eco_b/saturation_flags.sv synthesized alone). Pins and macros are unchanged; the five
+       (eco/eco_b/saturation_flags.sv synthesized alone). In
+       ``saturation_flags``, ``select_n`` bit e(e-1)/2 + j is the inverted link
+       select of west ALU j by east ALU e, and ``answer_data`` bits 4..0 carry
+       the ``saturations`` read and bit 5 status bit 7. Pins and macros are unchanged; the five
        flag registers are new sinks on existing clock leaves and join existing
        scan chains, each before a different free-running flop.
        Run 025: the ECO added 150 cells (118 of the patch, 32 hold buffers)

@@ -137,8 +137,9 @@ clocks are asynchronous. In scan shift both run at 100 MHz.
 Each reset is synchronized to its own clock by a two-stage synchronizer and is
 then applied synchronously. The synchronized reset therefore rises at the
 second rising edge after its port falls, and registers clear at the edge after
-that. It falls at the second rising edge after the port rises. Both resets must
-be held low for at least three cycles of their clock.
+that. It falls at the second rising edge after the port rises. ``rst_n`` must
+be held low for at least three ``clk`` cycles and ``ring_rst_n`` for at least
+four ``ring_clk`` cycles.
 
 The table below lists what each reset does when it is applied alone, while the
 other domain keeps running. State that the table does not name keeps its value.
@@ -150,9 +151,10 @@ other domain keeps running. State that the table does not name keeps its value.
    * - Reset
      - Effect
    * - Core (``rst_n``)
-     - Stops the sequencer, sets the program counter and both loop counters to
-       0 and discards every instruction in the pipeline, so no register file,
-       memory or lane write from them takes place. Ends a freeze. Empties all four
+     - Stops the sequencer, sets the program counter, both loop counters and
+       their reload registers to 0 and discards every instruction in the
+       pipeline, so no register file, memory or lane write from them takes
+       place. Ends a freeze. Empties all four
        lane FIFOs and boundary registers, so words inside the tile are discarded.
        ``lane_inN_ready`` and ``lane_outN_valid`` are 0 from the edge at which the
        reset applies until the first cycle after it ends. Clears every status flag.
@@ -272,12 +274,14 @@ An instruction is 34 bits. Four 4-bit fields index the decoder tables, and an
 
 Bits 27..24 are ignored. Each table has ``TABLE_DEPTH`` entries, a top-level
 parameter from 4 to 16. An index at or above ``TABLE_DEPTH`` selects the
-no-operation of that table and sets the sticky ``index_error`` flag. The other
-three fields of the instruction act normally.
+no-operation of that table and sets the sticky ``index_error`` flag. The flag
+is set at the end of every cycle in which such an instruction is in D2, frozen
+or not. The other three fields of the instruction act normally.
 
 The no-operation of each table is as follows. ALU: the accumulator and the
-result register hold. Register files: no effect, since the crossbar decides
-the writes. Crossbar: no destination selects a source. Address generation: no
+result register hold. Register files: an entry of zeros, so the crossbar
+writes entry 0 of each register file that it selects and EX1 reads entry 0.
+Crossbar: no destination selects a source. Address generation: no
 memory access.
 
 Sequencer operations
@@ -368,8 +372,10 @@ the pipeline, and only a ring ``stop`` recovers it.
 The effects of ``LOOP`` steps and ``RESTART`` on the address generators take
 place when the instruction reaches AG. A step follows the accesses of the
 ``LOOP`` instruction itself, and a restart precedes those of the ``RESTART``
-instruction. A write access of an earlier instruction, which is formed later in
-its WB stage, uses the new values, so let the pipeline drain first.
+instruction. In one cycle a restart acts before every access of that cycle, a
+write in WB included, and a step after them. A write access of an earlier
+instruction, which is formed later in its WB stage, uses the new values, so let
+the pipeline drain first.
 
 
 Decoder tables
@@ -576,7 +582,7 @@ Each destination has a 5-bit source select. Slices 0 to 4:
 
 Slice 5 holds the lane outputs: bits 4..0 select the source of ``lane_out0``
 and bits 9..5 that of ``lane_out1``, both written in WB. A lane output whose
-select is not 0 pushes one word into its FIFO.
+select is 1 to 17 pushes one word into its FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -903,8 +909,9 @@ readable nor writable.
      - Start address
    * - ``control``
      - 8
-     - ``start``: restart the address generators, clear both loop counters and
-       ``done``, and run from the start address. Refused while running
+     - ``start``: restart the address generators, clear both loop counters,
+       their reload registers and ``done``, and run from the start address.
+       Refused while running
    * - ``control``
      - 9
      - ``stop``: stop the sequencer and discard every instruction in the
@@ -921,7 +928,10 @@ readable nor writable.
      - ``frozen``
    * - ``status``
      - 2
-     - ``done``: a ``STOP`` operation has completed since the last start
+     - ``done``: a ``STOP`` operation has completed since the last start.
+       Registered: it rises one cycle after ``running`` falls at the end of a
+       run, so one read can return ``running`` 0 and ``done`` 0 at the
+       ``STOP``'s address, and a host polls ``done``
    * - ``status``
      - 3
      - ``collision``, sticky
@@ -933,10 +943,11 @@ readable nor writable.
      - ``config_refused``, sticky
    * - ``status``
      - 6
-     - ``waiting``: a ``WAIT`` holds issue
+     - ``waiting``: registered, a ``WAIT`` held issue in the last cycle that
+       advanced
    * - ``status``
      - 15..8
-     - Program counter
+     - Program counter: the address of the instruction in F
    * - ``collisions``
      - 9..0
      - Sticky collision flag of M0..M9
@@ -945,9 +956,10 @@ readable nor writable.
      - ``TABLE_DEPTH``
 
 A ``control`` write is performed in the order ``stop``, ``clear``, ``start``,
-so a write that sets ``stop`` and ``start`` restarts a running tile. ``stop``
-and ``clear`` are never refused. A write that sets ``start`` but not ``stop``
-while the tile is running is refused as a whole.
+so a write that sets ``stop`` and ``start`` restarts a running tile. A write
+that sets ``start`` but not ``stop`` while the tile is running is refused as a
+whole, its clear included. Every other write of ``stop`` or ``clear`` is
+performed.
 
 
 Collisions and ordering
@@ -1001,7 +1013,8 @@ Collisions and ordering
        register file, memory and lane writes and its lane pops.
    * - Program counter and ``done`` after a stop
      - A ``STOP`` operation leaves the program counter at its own address and
-       sets ``done``. A ring ``stop`` does not set ``done``.
+       sets ``done``. A ring stop leaves the program counter at the address of
+       the instruction that was in F and does not set ``done``.
    * - ``LOOP`` step or ``RESTART`` while writes are in flight
      - The later write accesses use the new address generator values.
    * - Words on a lane output and a core reset

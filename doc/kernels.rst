@@ -314,8 +314,3 @@ a detail open, the model takes the reading below.
 * ``WAIT`` conditions 0 to 3 see the model's lanes, whose inputs hold every
   word of a case from the start of the run, apart from looped-back words, and
   whose outputs always have room.
-* In one cycle, a ``RESTART`` is applied first, then the memory accesses of
-  the cycle, then a ``LOOP`` step.
-* A source select of 18 to 31 delivers the word 0, and a destination with such
-  a select is written.
-* The no-operation entry of the register-file table acts as an entry of zeros.

@@ -227,6 +227,7 @@ class Tile:
         for agu in range(10):
             self.restart_agu(agu)
         self.counter = [0, 0]
+        self.reload = [0, 0]
         self.done = False
         self.pc = address
         self.fetching = True
@@ -413,10 +414,10 @@ class Tile:
             for k in range(5):
                 a_write, b_write, _, _ = rd.rf[k]
                 code = rd.xbar.get("RFA%d" % k, 0)
-                if code:
+                if 1 <= code <= 17:
                     rf_writes.append((self.rfa[k], a_write, source(code)))
                 code = rd.xbar.get("RFB%d" % k, 0)
-                if code:
+                if 1 <= code <= 17:
                     rf_writes.append((self.rfb[k], b_write, source(code)))
 
         # EX1: register file reads and multiplier inputs
@@ -478,7 +479,7 @@ class Tile:
                     write_data[m] = source(wb.xbar.get("W%d" % m, 0))
             for lane in range(2):
                 code = wb.xbar.get("OUT%d" % lane, 0)
-                if code:
+                if 1 <= code <= 17:
                     pushes.append((lane, source(code), wb))
 
         # AG and memories at the edge that ends this cycle

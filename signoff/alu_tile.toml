@@ -74,19 +74,19 @@ from = ["u_config.answer_data", "u_config.answer_done"]
 reason = "answer words held by the port while its acknowledge is raised, taken by the ring node on the synchronized acknowledge"
 
 # Resets
-# Both resets are asserted asynchronously and released through a reset
-# synchronizer in each domain that they reach.
+# Each reset is synchronized to the clock of each domain that it reaches, on
+# both edges, and applied synchronously.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, released through its synchronizer in the clk domain"
+reason = "core reset, synchronized to clk on both edges and applied synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "ring reset, released through its synchronizers in the ring_clk and clk domains"
+reason = "ring reset, synchronized to ring_clk and to clk on both edges and applied synchronously"
 
 # Project simulation models with a plain write (design review DR5)
 [[macro]]

@@ -1,7 +1,7 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -155,7 +155,8 @@
-        memory or lane write from them takes place. Ends a freeze. Empties all four
+@@ -157,7 +157,8 @@
+        place. Ends a freeze. Empties all four
         lane FIFOs and boundary registers, so words inside the tile are discarded.
         ``lane_inN_ready`` and ``lane_outN_valid`` are 0 from the edge at which the
 -       reset applies until the first cycle after it ends. Clears every status flag.
@@ -10,7 +10,7 @@
         Restarts every address generator (offset 0, stride and length from the
         configuration). Keeps the program memory, data memories, decoder tables,
         address generator configuration, register files, product, accumulator and
-@@ -558,6 +559,41 @@
+@@ -564,6 +565,41 @@
  one whose pack code was not hold). The ``pass`` bit acts in each stage for the
  instruction in that stage.
  
@@ -52,7 +52,7 @@
  Register-file addressing table
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -925,6 +961,9 @@
+@@ -931,6 +967,9 @@
     * - 0x0403
       - R
       - ``parameters``
@@ -62,17 +62,17 @@
  
  Every other address, and any entry e at or above ``TABLE_DEPTH``, is neither
  readable nor writable.
-@@ -973,6 +1012,9 @@
-      - 6
-      - ``waiting``: a ``WAIT`` holds issue
+@@ -984,6 +1023,9 @@
+      - ``waiting``: registered, a ``WAIT`` held issue in the last cycle that
+        advanced
     * - ``status``
 +     - 7
 +     - ``saturation``: a bit of ``saturations`` is set
 +   * - ``status``
       - 15..8
-      - Program counter
+      - Program counter: the address of the instruction in F
     * - ``collisions``
-@@ -981,11 +1023,18 @@
+@@ -992,12 +1034,18 @@
     * - ``parameters``
       - 4..0
       - ``TABLE_DEPTH``
@@ -82,18 +82,20 @@
 +       31..5 read 0
  
  A ``control`` write is performed in the order ``stop``, ``clear``, ``start``,
- so a write that sets ``stop`` and ``start`` restarts a running tile. ``stop``
--and ``clear`` are never refused. A write that sets ``start`` but not ``stop``
--while the tile is running is refused as a whole.
+-so a write that sets ``stop`` and ``start`` restarts a running tile. A write
+-that sets ``start`` but not ``stop`` while the tile is running is refused as a
+-whole, its clear included. Every other write of ``stop`` or ``clear`` is
+-performed.
++so a write that sets ``stop`` and ``start`` restarts a running tile. ``stop``
 +and ``clear`` act in the cycle in which the core half performs the write:
 +``stop`` discards the instructions in every stage of that cycle, and ``clear``
-+takes effect at the edge that ends it. ``stop`` and ``clear`` are never
-+refused. A write that sets ``start`` but not ``stop`` while the tile is running
-+is refused as a whole.
++takes effect at the edge that ends it. A write that sets ``start`` but not
++``stop`` while the tile is running is refused as a whole, its clear included.
++Every other write of ``stop`` or ``clear`` is performed.
  
  
  Collisions and ordering
-@@ -1030,6 +1079,9 @@
+@@ -1042,6 +1090,9 @@
       - Refused, no flag.
     * - Table index at or above ``TABLE_DEPTH``
       - No-operation of that table, ``index_error`` set.
