@@ -753,6 +753,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[2]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[1]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
+set_case_analysis 1 [get_ports {ring_rst_n}]
+set_case_analysis 1 [get_ports {rst_n}]
 set_case_analysis 1 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
