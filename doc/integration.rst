@@ -278,7 +278,12 @@ Revisions
        (eco/eco_b/saturation_flags.sv synthesized alone). In
        ``saturation_flags``, ``select_n`` bit e(e-1)/2 + j is the inverted link
        select of west ALU j by east ALU e, and ``answer_data`` bits 4..0 carry
-       the ``saturations`` read and bit 5 status bit 7. Pins and macros are unchanged; the five
+       the ``saturations`` read and bit 5 status bit 7. For ALU k, bit k of
+       ``saturate`` is its saturation select, bit k of ``truncated_msb`` and
+       of ``rounded_msb`` bit 15 of its truncated and of its rounded quotient,
+       bits 24k+23..24k of ``accumulator_high`` its accumulator bits 39..16
+       and bits 4k+3..4k of ``shift`` its EX5 shift; from them the block
+       decides a clamp on the rounded quotient. Pins and macros are unchanged; the five
        flag registers are new sinks on existing clock leaves and join existing
        scan chains, each before a different free-running flop.
        Run 025: the ECO added 150 cells (118 of the patch, 32 hold buffers)
