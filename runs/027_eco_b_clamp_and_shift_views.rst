@@ -4,7 +4,9 @@ Run 027: Revision B's clamp on the rounded quotient, and the shift views
 Run 027 builds revision B again with the mended ECO B, which decides a
 saturation clamp on the rounded quotient, rebuilds the hand-off views of all
 three configurations with each mode's sign-off constraints, and signs off
-the base, revision A and revision B with the release bars.
+the base, revision A and revision B with the release bars. The base and
+revision A pass. Revision B fails: four V1 shorts and eight open nets at
+three Vt-swapped cells, and setup at SS into saturation flag 4.
 
 Two faults of release 1.0 (run 026) caused it:
 
@@ -28,7 +30,7 @@ The machine had been replaced, so ``build/`` was linked to an empty folder
 under /var/cache. ``make fix FLOW_THREADS=12`` built the base from the
 checkout at commit 7da1dec (the ECO B mend, before the views change) and
 ``make eco-a FLOW_THREADS=8`` then built revision A; ``make eco-b
-FLOW_THREADS=8`` built revision B at commit 711d95c. The flow stages' inputs
+FLOW_THREADS=8`` built revision B at commit 2bc16bd. The flow stages' inputs
 are the same as release 1.0's for the base and revision A. Their routed
 databases came out byte for byte equal to run 026's (SHA-256 ae1c660f... for
 the fixed base and 7bc21a88... for revision A, against the release manifest
@@ -54,11 +56,11 @@ in runs/026).
      - 00:09
      - 4:33 and about 35 min, beside ECO B
    * - ECO B with its fix stage and revision B's synthesis (8 threads)
-     - B_ECO_END
-     - B_ECO_TIME
+     - 00:59
+     - 1:30:46
    * - Revision B views, then ``signoff run --release`` from its patched copy
-     - B_SO_END
-     - B_SO_TIME
+     - 01:23
+     - 4:26 and about 19 min (``-j 8``)
 
 Before revision A existed, flow/eco_b.tcl ran once on the fixed base in a
 folder of its own, to find a missing net or a script error early: it found
@@ -93,8 +95,8 @@ of 75,660 placed cells; it moved the five flag flops clear of kept M2 wires.
 It touched 448 nets and routed 502 again. Its routing rounds changed the
 wires of 0, 13 and 13 untouched nets, and the router's check of the saved
 wires found 20 markers on routed and held nets after round 2 and none after
-round 3. 29 markers lay at the check's worker edges only and were left to
-sign-off (FLW-0989): end-of-line keep-outs and spacings on M2 and M4 around
+round 3. In the saves of rounds 2 and 3, 29 reports of 21 distinct markers
+lay at the check's worker edges only and were left to sign-off (FLW-0989): end-of-line keep-outs and spacings on M2 and M4 around
 u_config/eco_b_055, ex5_pack[2] of ALU 3, accumulator bits of ALUs 1 and 2
 and a narrowing net of ALU 2.
 
@@ -105,7 +107,35 @@ put back 113 wires of nets of Vt-swapped cells, and routed 80, 82 and 90 nets
 in three rounds (the router's check of the saved wires: 16 markers after
 round 2, none after round 3). It estimated +5.7 ps at SS after repair.
 
-B_RESULTS
+Revision B's sign-off run from its patched copy gave::
+
+    SIGNOFF FAIL alu_tile_eco_b (not signed off): 25 passed; failed: routing, lvs, parasitics, slack, record; not applicable: lock, antenna, levels, faults
+
+The equivalence check of the final netlist against revision B's RTL, the
+bench (16 of 16 items), the gate-level bench (24 of 24), the frozen check,
+DRC (0 markers judged) and the ECO budget (279 cells added, at most 400)
+passed. The failures:
+
+- Routing and LVS: 4 shorts on V1 and 8 open nets, with 8 M1 minimum-area
+  and 11 M1 short markers, all at the pins of three cells:
+  ``g_slice[3]`` and ``g_slice[4]`` ``u_alu/_858_`` (OA211x2, pins B and C)
+  and ``u_config/eco_b_267`` (OA31x2, pin A3), with ``u_config/eco_b_058``.
+  In revision A and in ECO B's routed database these cells are RVT; the fix
+  stage swapped all three to SLVT in place (``_858_`` of ALU 2 too, which
+  shows no fault), and it put back the wires of the swapped cells' nets
+  across the incremental route. The RVT and SLVT abstracts of OA211x2 differ
+  only in their Vt layers, so the pins did not move. Why the put-back wires
+  short at these pins, which the router's check of the saved wires did not
+  report (0 markers on cells after round 3), was not examined.
+- Parasitics: the 8 open nets have partial parasitics at every corner.
+- Slack: setup at SS is -62.6 ps, from ``u_link/g_alu[4].select[0]`` into
+  ``u_config/saturation_flags[4]``, with 3 endpoints missing by 111.1 ps in
+  all (TT +243.3 ps on the same path). The fix stage had estimated +5.7 ps
+  at SS. Whether the partial parasitics of the open nets take part was not
+  examined.
+- Record: the moved share (0.0056% against 0.0028%) and the setup slack lie
+  outside 2% of the revision's row in runs/signoff.csv, which was not
+  renewed.
 
 Verdicts and figures
 --------------------
@@ -124,31 +154,31 @@ are those of the output paths, which are the worst there.
    * - Verdict, ``--release``
      - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, levels, faults (lock passes: the run was in the checkout)
      - SIGNOFF PASS, 30 passed; not applicable: lock, antenna, levels, faults
-     - B_VERDICT
+     - SIGNOFF FAIL, 25 passed; failed: routing, lvs, parasitics, slack, record
    * - Setup func
      - +23.1/+226.4/+290.7 ps
      - +23.1/+226.5/+290.7 ps
-     - +8.1/+209.7/+274.5 ps, then B_SETUP
+     - +8.1/+209.7/+274.5 ps, then -62.6/+214.4/+277.6 ps
    * - Setup shift
      - +781.3/+858.6/+900.0 ps
      - +781.3/+858.6/+900.0 ps
-     - +781.7/+858.8/+900.1 ps, then B_SHIFT
+     - +781.7/+858.8/+900.1 ps, then +782.0/+859.0/+900.2 ps
    * - Hold func
      - +34.4/+20.2/+8.6 ps
      - +34.4/+20.2/+8.7 ps
-     - +34.6/+20.2/+6.5 ps, then B_HOLD
+     - +34.6/+20.2/+6.5 ps, then +34.3/+20.0/+7.3 ps
    * - Cells synthesized
      - 67,458
      - 67,528
-     - 66,693, then B_SYNTH
+     - 66,693, then 67,013
    * - Cell area
      - 10,264 um2
      - 10,274 um2
-     - 10,290 um2, then B_AREA
+     - 10,290 um2, then 10,302 um2
    * - Power, FFT workload
      - 71.13 mW
      - 71.13 mW
-     - 71.16 mW, then B_POWER
+     - 71.16 mW, then 71.18 mW
 
 The base's and revision A's figures equal run 026's. Their rebuilt checks
 passed with the new shift views, and the rest of their views equal the
@@ -171,4 +201,7 @@ Own checks
 Run by hand in the order of scripts/signoff.sh, since the views and sign-off
 runs were started by hand: four-state reset, scan shift, check-layout and
 clock reports at SS and FF on each configuration, and the EX5 reserve on the
-base. All passed on the base and revision A. B_OWN
+base. All passed on the base and revision A, and on revision B: its
+flags lengthen chain 10 to 651 flops and chain 11 to 649, as in run 026, and
+its clk registers arrive at 469.1 ps on average at SS (spread 107.7 ps), the
+SRAM clock pins 38.7 ps before them.

@@ -781,3 +781,43 @@ something are beside this file.
      - 
      - 
      - 026
+   * - 027a
+     - Empty build folder: make fix FLOW_THREADS=12 and make eco-a FLOW_THREADS=8; the fixed and revision A databases equal run 026's byte for byte; views of both with each mode's sign-off SDC (the shift SDC gains the constant resets)
+     - flow
+     - +23.1 (base), +23.1 (A)
+     - 
+     - +8.6 (base), +8.7 (A)
+     - 
+     - 0
+     - 10,264 (base), 10,274 (A)
+     - 027
+   * - 027b
+     - --release: base SIGNOFF PASS (30 passed, lock passes in the checkout), revision A SIGNOFF PASS (30 passed); own checks pass on both
+     - sign-off
+     - +23.1 (base), +23.1 (A)
+     - 
+     - +8.6 (base), +8.7 (A)
+     - 
+     - 0
+     - 
+     - 027
+   * - 027c
+     - ECO B with the clamp on the rounded quotient on revision A: 263 cells added, 0 moved, 3 routing rounds; fix stage 88 cells, 3 rounds; views
+     - ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 10,302 (B)
+     - 027
+   * - 027d
+     - --release on revision B: SIGNOFF FAIL (25 passed; routing and LVS: 4 V1 shorts and 8 opens at three Vt-swapped cells; parasitics; setup -62.6 ps into flag 4; record); equivalence, bench, gate-level bench, DRC and the ECO budget pass
+     - sign-off
+     - -62.6 (B)
+     - 
+     - +7.3 (B)
+     - 
+     - 
+     - 
+     - 027
