@@ -16,7 +16,12 @@ PASS (the same figures as run 012 on the byte-identical database of run
 release bars. Revision B's figures come from run 025, where it was built on
 revision A with the ECO scripts of commit 67f51b2 and passed the release bars
 (``signoff run --release`` at commit 32952bb); the base and revision A gave the
-same figures again in that run. Every figure
+same figures again in that run, and again in run 027 with the shift views of
+this tree. Revision B as this tree builds it, with the clamp decided on the
+rounded quotient, fails sign-off in run 027 (routing, LVS and setup; see the
+README). Where this note gives revision B's figures, they are those of
+release 1.0's revision B (run 025), which flags a narrowing whose truncated
+quotient -32769 rounds to -32768. Every figure
 that involves the SRAM macros rests on the kit's typical-only timing view and
 on their stated power, and is an estimate (last section).
 
@@ -86,8 +91,11 @@ SPEF and the routed databases stay in the build folder.
 
 The views in ``views/fixed`` were written from run 017's fixed database,
 those in ``views/eco_a`` from revision A's database of run 018, and those in
-``views/eco_b`` from revision B's database of run 025 (commit 6038fa7). The
-rebuilt checks of run 025 held all three to the views that its make wrote.
+``views/eco_b`` from revision B's database of run 027, which fails sign-off.
+Each mode's SDC is written from the SDC files that the mode of the
+revision's sign-off configuration names, so the shift SDC holds
+``set_case_analysis 1`` on ``rst_n`` and ``ring_rst_n``. The rebuilt checks
+of run 027 held all three to the views that make wrote.
 
 The build folder also holds the routed database (``6_final.odb``) of each
 revision and the flow's timing, IR and congestion reports of every stage. In
@@ -274,8 +282,8 @@ Revisions
        0x0404 (bits 4 to 0) and as status bit 7, set when its ALU clamps a
        written result and cleared by the ring's clear command and by the core
        reset; a saturation in the cycle of a clear sets the flag (Interface,
-       Address map). The patch is 118 cells
-       (eco/eco_b/saturation_flags.sv synthesized alone). In
+       Address map). The patch is 226 cells
+       (eco/eco_b/saturation_flags.sv synthesized alone; 118 in release 1.0). In
        ``saturation_flags``, ``select_n`` bit e(e-1)/2 + j is the inverted link
        select of west ALU j by east ALU e, and ``answer_data`` bits 4..0 carry
        the ``saturations`` read and bit 5 status bit 7. For ALU k, bit k of
@@ -286,10 +294,12 @@ Revisions
        decides a clamp on the rounded quotient. Pins and macros are unchanged; the five
        flag registers are new sinks on existing clock leaves and join existing
        scan chains, each before a different free-running flop.
-       Run 025: the ECO added 150 cells (118 of the patch, 32 hold buffers)
-       and moved none, and its fix stage added 10 buffers; SIGNOFF PASS with
-       the release bars; worst setup +8.1 ps at SS (into saturation flag 1)
-       and worst hold +6.5 ps at FF.
+       Run 025, release 1.0's ECO B: the ECO added 150 cells (118 of the
+       patch, 32 hold buffers) and moved none, and its fix stage added 10
+       buffers; SIGNOFF PASS with the release bars; worst setup +8.1 ps at SS
+       (into saturation flag 1) and worst hold +6.5 ps at FF. Run 027, the
+       present ECO B: 263 cells added (226 of the patch, 37 hold buffers),
+       none moved; SIGNOFF FAIL.
 
 
 Figures that rest on estimates

@@ -124,9 +124,16 @@ passed. The failures:
   stage swapped all three to SLVT in place (``_858_`` of ALU 2 too, which
   shows no fault), and it put back the wires of the swapped cells' nets
   across the incremental route. The RVT and SLVT abstracts of OA211x2 differ
-  only in their Vt layers, so the pins did not move. Why the put-back wires
-  short at these pins, which the router's check of the saved wires did not
-  report (0 markers on cells after round 3), was not examined.
+  only in their Vt layers, so the pins did not move. The same repair also
+  swapped commutative input pins on 8 cells (RSZ-0043): on
+  ``u_config/eco_b_267`` nets eco_b_053 and eco_b_054 trade pins A2 and A3
+  between ECO B's routed database and the fixed one (read from both
+  databases). The put-back wires still reach the pins that their nets held
+  before the pin swap, which gives the short between the two nets of each
+  cell and the opens. The router's check of the saved wires did not report
+  them (0 markers on cells after round 3). The pins of the two ``_858_``
+  cells were not read, since the query's name pattern missed them; their
+  shorts and opens have the same form (pins B and C).
 - Parasitics: the 8 open nets have partial parasitics at every corner.
 - Slack: setup at SS is -62.6 ps, from ``u_link/g_alu[4].select[0]`` into
   ``u_config/saturation_flags[4]``, with 3 endpoints missing by 111.1 ps in

@@ -12,45 +12,43 @@ clock loads programs and tables and reads status.
 <img src="doc/images/routed.png" alt="Routed tile, base" width="120"> <img src="doc/images/routed_eco_b.png" alt="Routed tile, revision B" width="120">
 
 The routed tile, north up (`make picture`, scripts/gds_picture.py): left the
-base from the fixed GDS of run 017, right revision B from its GDS of run 025
-(`make picture PICTURE_REVISION=eco_b`). Release 1.0 (run 026) rebuilt both
-layouts with the same shapes. M3 to M5 in blues, M6 orange, M7 red
+base from the fixed GDS of run 017, which runs 026 and 027 rebuilt with the
+same shapes, right revision B from its GDS of run 027 (`make picture
+PICTURE_REVISION=eco_b`), which fails sign-off. M3 to M5 in blues, M6 orange, M7 red
 and the M9 supply straps grey. The M7 supply straps stand every 10.8 um among
 the M7 wire over the middle of the tile, and the SRAM columns lie along the
 long edges. The ECOs' few hundred cells and nets do not show at this scale.
 
 ## Targets and results
 
-Figures come from run 026, release 1.0 (records in runs/): one `make signoff
-FLOW_THREADS=12 ECO_THREADS=8 THREADS=5 SIGNOFF_ARGS=--release` from a fresh
-clone of commit a2f1296 and an empty build folder, which built the base,
-revision A and revision B and ran the sign-off command with the release bars
-on all three. It took 4 hours 29 minutes. Its routed databases and netlists
-equal those of runs 024 and 025 byte for byte, so every figure equals those
-runs'. Timing uses wires extracted from the routed database. The SRAM macros
+Figures come from run 027 (records in runs/), at commit 711d95c for the base
+and revision A and 76858c1 for revision B: the base and revision A built from
+an empty build folder, byte for byte equal to release 1.0's (run 026),
+revision B built with the mended ECO B, and `signoff run --release` on each.
+Timing uses wires extracted from the routed database. The SRAM macros
 have only a typical timing view and no power model, so every timing, power
 and IR figure that involves them is an estimate.
 
-| Target | Specification | Base, fixed (run 026) | Revision A (run 026) | Revision B (run 026) |
+| Target | Specification | Base, fixed (run 027) | Revision A (run 027) | Revision B (run 027) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS with `--release` in the release make: 29 passed; not applicable: lock (the clone lies outside the checkout; `signoff lock` in the checkout passes), frozen, antenna, levels, faults | PASS with `--release` in the release make: 30 passed; not applicable: lock, antenna, levels, faults | PASS with `--release` in the release make: 30 passed; not applicable: lock, antenna, levels, faults |
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps | func: +8.1 ps at SS, into saturation flag 1 (TT +209.7, FF +274.5); shift: +781.7 ps |
-| Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps | func: +34.6, +20.2, +6.5 ps; shift: +12.8, +13.1, +6.5 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS with `--release` in the checkout: 30 passed; not applicable: frozen, antenna, levels, faults | PASS with `--release` from its patched copy: 30 passed; not applicable: lock, antenna, levels, faults | **FAIL** with `--release` from its patched copy: 25 passed; failed: routing, lvs, parasitics, slack, record; not applicable: lock, antenna, levels, faults |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps | func: **-62.6 ps** at SS, into saturation flag 4, 3 endpoints (TT +214.4, FF +277.6); shift: +782.0 ps |
+| Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps | func: +34.3, +20.0, +7.3 ps; shift: +9.2, +9.5, +7.3 ps |
 | EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) | spent by ECO A: its result registers carry the ordinary 30 ps of uncertainty, and the worst setup path above is the base's | as revision A |
-| Slew, capacitance, fanout | within Liberty's limits | pass (the fix stage repairs the one slew pin that the routed database has, runs/011) | pass (the fix stage found no slew, setup or hold repair to make) | pass (the fix stage inserted 10 buffers and resized 85 cells, 80 of them to another Vt in place, runs/025) |
-| Standard cells | about 50,000 (an estimate) | 67,458 synthesized, 71,484 placed (10,264 um2) | 67,528 synthesized from revision A's RTL; ECO A added 100 cells and moved 0 of 71,584 placed | 66,693 synthesized from revision B's RTL; ECO B added 150 cells and moved none; with its fix stage, sign-off counts 160 added, 67 resized and 2 moved (0.003%) of 71,744 placed (10,290 um2) |
+| Slew, capacitance, fanout | within Liberty's limits | pass (the fix stage repairs the one slew pin that the routed database has, runs/011) | pass (the fix stage found no slew, setup or hold repair to make) | pass (the fix stage changed 88 cells: 89 resizes, 71 of them to another Vt in place, 14 buffers and 2 clones, runs/027) |
+| Standard cells | about 50,000 (an estimate) | 67,458 synthesized, 71,484 placed (10,264 um2) | 67,528 synthesized from revision A's RTL; ECO A added 100 cells and moved 0 of 71,584 placed | 67,013 synthesized from revision B's RTL; ECO B added 263 cells and moved none; with its fix stage, sign-off counts 279 added (at most 400) and 0.0056% moved (10,302 um2) |
 | `TABLE_DEPTH` | 4 to 16 | 10, set by the FFT-256 program's 10 address generation entries (run 001) | 10 | 10 |
 | Outline | 4:1 at 46% starting utilization, die at most 31,200 um2 | die 88.02 x 352.08 um (30,990 um2), core 85.32 x 349.38 um, 45.99% | unchanged (frozen check passes) | unchanged (frozen check passes) |
 | Final utilization | (no limit) | 47.9% with taps | 47.9% with taps | 48.0% with taps |
-| SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) | 0.58% (416 cells, `make check-layout`) |
-| Global-route overflow | none | 0, 25.0% of the tracks used | (the ECO routes its 200 nets and 21 released ones, runs/018) | (the ECO routes its 242 nets, with 19 untouched nets kept as routed nets, runs/025) |
-| Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias | routing check passes; 508 mm of wire and 793,454 vias | routing check passes: 0 opens, 0 shorts, 0 rule violations; 513 mm of wire and 797,218 vias |
+| SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) | 0.56% (402 cells, `make check-layout`) |
+| Global-route overflow | none | 0, 25.0% of the tracks used | (the ECO routes its 200 nets and 21 released ones, runs/018) | (the ECO routes its 502 nets, with 29 untouched nets kept as routed nets, runs/027) |
+| Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias | routing check passes; 508 mm of wire and 793,454 vias | **fails**: 4 shorts on V1 and 8 open nets at three Vt-swapped cells, 8 M1 minimum-area and 11 M1 short markers |
 | DRC | no violation | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows |
-| LVS | match | passes | passes | passes |
+| LVS | match | passes | passes | **fails**: the same shorts and opens |
 | Static IR drop | at most 2% per rail | 0.71% on VSS (5.0 mV), 0.57% on VDD (estimate) | 0.71% (5.0 mV) on the worse rail (estimate) | 0.71% on VSS (5.0 mV), 0.57% on VDD (estimate) |
 | Power, FFT workload | (no limit) | 71.1 mW, 46.9 mW of it the SRAMs' stated power (estimate) | 71.1 mW (estimate) | 71.2 mW (estimate) |
-| Clock tree | SRAM clock pins about 50 ps early | clk latency 464 ps at SS, register skew 113 ps; SRAM pins 38 ps before the register mean at SS (estimate) | clk latency 464 ps at SS, register skew 112 ps (tree unchanged) | clk latency 467 ps at SS, register skew 110 ps; SRAM pins 39 ps before the register mean at SS (tree unchanged; the flags on existing leaves) |
-| Port registers | budgets from the mean arrival | port skew 41 ps (signoff clocks check passes) | port skew 40 ps (signoff clocks check passes) | port skew 42 ps (signoff clocks check passes) |
+| Clock tree | SRAM clock pins about 50 ps early | clk latency 464 ps at SS, register skew 113 ps; SRAM pins 38 ps before the register mean at SS (estimate) | clk latency 464 ps at SS, register skew 112 ps (tree unchanged) | clk latency 469 ps at SS, register skew 108 ps; SRAM pins 39 ps before the register mean at SS (tree unchanged; the flags on existing leaves; estimate) |
+| Port registers | budgets from the mean arrival | port skew 41 ps (signoff clocks check passes) | port skew 40 ps (signoff clocks check passes) | port skew 36 ps (signoff clocks check passes) |
 | FFT-256 throughput | `fft256_cycles` at most 1,120 | 1,088 | 1,088 | 1,088 |
 | Read-to-write latency | at most 9 cycles | 7 | 7 | 7 |
 | Bench on the RTL | every run passes | 16 of 16 items | 16 of 16 items, on revision A's RTL and cases | 16 of 16 items, on revision B's RTL and cases |
@@ -64,45 +62,33 @@ and IR figure that involves them is an estimate.
 
 ## Status
 
-**Release 1.0 is made (run 026, commit a2f1296).** One `make signoff
-FLOW_THREADS=12 ECO_THREADS=8 THREADS=5 SIGNOFF_ARGS=--release` from a fresh
-clone and an empty build folder built the base, revision A and revision B in
-4 hours 29 minutes, and its `signoff run --release` gave SIGNOFF PASS on each:
-the base from the clone, each revision from a patched copy of its own. The
-project's own checks passed on all three: four-state reset, scan shift with
-every SRAM held, check-layout, clock reports at SS and FF, and the EX5 reserve
-of the base (+124.4 ps). ECO A added 100 cells and moved none. ECO B added
-150 cells and moved none, and revision B's fix stage added 10 buffers and
-moved 2 resized cells. The committed views in views/fixed, views/eco_a and
-views/eco_b are what make builds (each configuration's rebuilt check). The
-lock check is not applicable in a clone outside the checkout, and `signoff
-lock` in the checkout at a2f1296 passes. `make release-manifest` listed the
-size and SHA-256 of each configuration's GDS, netlist, SPEF and routed
-database, which stay in the build folder (runs/026).
+**The base and revision A are signed off; revision B is not (run 027,
+figures from commit 711d95c).** Revision B now decides a saturation clamp on
+the rounded quotient: release 1.0's revision B flagged a narrowing whose
+truncated quotient -32769 rounds to -32768. The hand-off views now write each
+mode's constraints from the SDC files of that mode in the sign-off
+configuration, so each shift SDC holds the constant resets.
 
-**What closed revision B (runs/025).** Run 024's probe past revision B's
-routing stop had found 54 open nets, 2 M2 shorts and one M2.S.6 corner
-spacing. Each had a cause in the flow:
-
-- `global_route -end_incremental` destroys the detailed wire of every net of
-  a cell whose master changed, a Vt swap included. The fix stage and the ECO
-  scripts leave a Vt swap's nets out of the nets to route, because the swap
-  keeps the pins and the place, so revision B's fix stage left the 54 nets of
-  its 24 Vt-swapped cells without a wire. They now keep those wires across
-  the incremental route (flow/fix_hold.tcl). In run 025 the fix stage put
-  back 198 wires of revision B and none of the base.
-- Scan flops, XNOR2x1 and a few other cells have M2 pins or obstructions.
-  ECO B legalized two flag flops under M2 wires of untouched nets (the
-  shorts), and an XNOR2x1 with its M2 pin 18.7 nm corner to corner from an
-  untouched net's via landing (the M2.S.6, which three kinds of routing round
-  could not clear, since both shapes were fixed). The ECO scripts now move
-  such cells to the nearest site clear of the kept M2 wires
-  (`eco_clear_m2`, 7 cells of revision B), and the save's check stops on a
-  marker that names a cell.
-
-Revision B's routing then converged in three rounds (the router's check of
-the saved wires found 15 markers on touched and held nets after round 2 and
-none after round 3), and its fix stage in three.
+- Base and revision A: built again from an empty build folder (`make fix
+  FLOW_THREADS=12`, `make eco-a FLOW_THREADS=8`), byte for byte equal to
+  release 1.0's databases; `signoff run --release` gave SIGNOFF PASS on each,
+  the base in the checkout (30 passed, lock included) and revision A from its
+  patched copy; every own check passed. `signoff lock` in the checkout
+  passes.
+- Revision B: ECO B on revision A added 263 cells and moved none, its
+  routing converged in three rounds and its fix stage in three, and its
+  `signoff run --release` gave SIGNOFF FAIL: routing and LVS (4 V1 shorts and
+  8 open nets at the pins of three cells that the fix stage swapped from RVT
+  to SLVT), parasitics (the open nets), setup -62.6 ps at SS into saturation
+  flag 4, and the record. The equivalence check, the bench, the gate-level
+  bench, DRC and the ECO budget passed. See Open.
+- The sign-off runs were started by hand after `make views` and `make
+  views-update`, not by one `make signoff`, because the committed views had
+  to change first.
+- Release 1.0 (run 026, commit a2f1296) signed off all three configurations
+  from one `make signoff`; its revision B has the false flag. Its ECO B
+  patches and script are kept in eco/superseded/eco_b_1_0 and run at that
+  commit.
 
 Closed at this commit:
 
@@ -111,12 +97,17 @@ Closed at this commit:
 - The full-size RTL, frozen at commit 7edea9e and changed after freeze for the
   reasons in doc/spec.rst (RTL freeze).
 - Timing at every corner in both modes, slew, IR drop, DRC, routing and every
-  other sign-off check on the base and on revisions A and B, with the release
-  bars, from one `make signoff` of all three from an empty build folder
-  (release 1.0, run 026).
+  other sign-off check on the base and on revision A, with the release bars
+  (run 027, and for both with release 1.0's revision B from one `make
+  signoff` of all three from an empty build folder in run 026).
+- Revision B's RTL, patch block and ECO script decide a saturation clamp on
+  the rounded quotient; the new case alu_saturation_round fails the bench on
+  the unmended RTL and passes on the mended one, and the equivalence check
+  passes on revision B's final netlist (runs/027).
 - Hand-off views of the base and both revisions (views/fixed, views/eco_a,
-  views/eco_b), held to what make builds by each configuration's rebuilt
-  check (run 026).
+  views/eco_b), each mode's SDC written from the files of that mode in the
+  sign-off configuration, held to what make builds by each configuration's
+  rebuilt check (run 027).
 - A release run within a working session: 4 hours 29 minutes for the whole
   make on 15 cores (run 026), of which the base's detailed routing took 1 hour
   12 minutes and revision B's ECO 1 hour 15 minutes.
@@ -149,21 +140,41 @@ Closed at this commit:
 
 Open:
 
-- Revision B synthesizes to 66,693 cells, fewer than revision A's 67,528,
-  although ECO B adds logic. Most of the difference lies in modules whose RTL
-  ECO B does not change (the crossbar selects and the decoder tables map to
-  2% to 3% less area in revision B). Why synthesis maps the same RTL
-  differently in the two designs was not examined (runs/026).
-- Revision B's worst setup slack at SS is +8.1 ps, into saturation flag 1
-  from an ALU 0 result register, against the base's +23.1 ps. ECO B's script
-  timed its patch at +134.2 ps before routing, without wires on its new nets;
-  once routed, the paths into the five flags missed by up to 106.6 ps at SS,
-  and the fix stage repaired them by Vt swaps, sizing and 10 buffers
-  (runs/025). The ECO script's own slack figure is therefore not a guide.
-- The save's check of revision B dropped the same 8 distinct markers at the
-  check's worker edges in each round, as in run 024: 3 end-of-line keep-outs
-  on ex5_pack[2] of ALU 3 (M2) and 5 markers on eco_b_064 (M4). The sign-off
-  routing check and the DRC deck passed revision B.
+- Revision B is not signed off (runs/027). Its sign-off run fails on 4 V1
+  shorts and 8 open nets at the M1 pins of three cells, OA211x2 `_858_` of
+  ALUs 3 and 4 (pins B and C) and OA31x2 `u_config/eco_b_267` (pin A3), with
+  the partial parasitics of those nets; on setup at SS, -62.6 ps from ALU 4's
+  link select into saturation flag 4 (3 endpoints, 111.1 ps in all), where
+  the fix stage had estimated +5.7 ps; and on the record, whose revision B
+  row was not renewed. The fix stage's repair swapped all three cells from
+  RVT to SLVT in place and also swapped two commutative input pins of each
+  (`u_config/eco_b_267`: nets eco_b_053 and eco_b_054 trade pins A2 and A3;
+  the repair reports pin swaps on 8 cells). The fix stage then put back the
+  old wires of the Vt-swapped cells' nets across the incremental route,
+  which still reach the pins that the nets held before the swap: hence the
+  shorts between the two nets of each cell and the opens. The remedy, to
+  route a pin-swapped cell's nets again instead of putting their wires back
+  (flow/fix_hold.tcl), changes an input of the fix stage and so rebuilds the
+  base's fix stage, revision A and revision B; it was not made. Whether the
+  open nets take part in the setup miss was not examined. The committed
+  views/eco_b are those of this failing database, as the rebuilt check
+  requires.
+- Before its fix stage, revision B's routed database missed setup by 358.9
+  ps at SS on the paths into the flags through the new clamp logic, which
+  takes accumulator bits 16 to 39 of each ALU; ECO B's script had timed its
+  patch at +83.1 ps before routing. The script's own slack figure is not a
+  guide.
+- Revision B synthesizes to 67,013 cells in run 027 (66,693 in run 026),
+  fewer than revision A's 67,528, although ECO B adds logic. In run 026 most
+  of the difference lay in modules whose RTL ECO B does not change (the
+  crossbar selects and the decoder tables mapped to 2% to 3% less area in
+  revision B). Why synthesis maps the same RTL differently in the two
+  designs was not examined, and run 027's module figures were not read.
+- In rounds 2 and 3 the save's check of revision B left 21 distinct markers
+  at the check's worker edges to sign-off: end-of-line keep-outs and spacings
+  on M2 and M4 around u_config/eco_b_055, ex5_pack[2] of ALU 3 and
+  accumulator bits of ALUs 1 and 2 (runs/027). The sign-off DRC deck judged
+  no marker in its windows; the routing check's faults lie elsewhere (above).
 - After the first pass of detailed routing, 58% of the markers lie on M2, at
   pin access. Cell padding removed only 4% of them (runs/022), so abutting
   cells are not their main cause. After the second pass, 560 of the 581 M3
@@ -272,7 +283,7 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | tests/cases/ | Test cases generated by the model |
 | flow/ | Constraints, flow settings by stage and the flow hooks |
 | scripts/ | Project checks, `make signoff` and the CI steps |
-| eco/ | RTL, model, case, testbench and document patches of each ECO, applied to a copy |
+| eco/ | RTL, model, case, testbench and document patches of each ECO, applied to a copy; eco/superseded/ keeps release 1.0's ECO B, which runs at commit a2f1296 and is not built here |
 | signoff/ | Sign-off configuration, the specification's limits and open items (pending) |
 | views/ | Abstract hand-off views of the base (fixed) and each revision, written by `make views` |
 | runs/ | Table of runs and records of the runs that decided something |
