@@ -78,8 +78,8 @@ configuration, so each shift SDC holds the constant resets.
 - Revision B: ECO B on revision A added 263 cells and moved none, its
   routing converged in three rounds and its fix stage in three, and its
   `signoff run --release` gave SIGNOFF FAIL: routing and LVS (4 V1 shorts and
-  8 open nets at the pins of three cells that the fix stage swapped from RVT
-  to SLVT), parasitics (the open nets), setup -62.6 ps at SS into saturation
+  8 open nets at three cells whose input pins the fix stage swapped while it
+  put back their nets' old wires), parasitics (the open nets), setup -62.6 ps at SS into saturation
   flag 4, and the record. The equivalence check, the bench, the gate-level
   bench, DRC and the ECO budget passed. See Open.
 - The sign-off runs were started by hand after `make views` and `make
@@ -92,7 +92,14 @@ configuration, so each shift SDC holds the constant resets.
 
 Closed at this commit:
 
-- The specification, interface, kernels and design review (DR1 to DR16).
+- The specification, interface, kernels and design review (DR1 to DR16). The
+  interface and the integration note state the reload registers' clear at a
+  start and a core reset, the four-cycle ring reset, the resets held high in
+  scan shift, the same-cycle order of a restart, the accesses and a step,
+  the status bits' timing, selects 18 to 31, the register-file no-operation,
+  a refused start, the program counter after a ring stop, when index_error
+  is set and the ports of both ECO patch blocks; the reference model
+  follows them, and no generated case changed.
 - The bit-exact reference model and 18 generated test cases.
 - The full-size RTL, frozen at commit 7edea9e and changed after freeze for the
   reasons in doc/spec.rst (RTL freeze).
