@@ -201,6 +201,181 @@ proc nearest_free_flop {block x y taken} {
   return $best
 }
 
+# Place the patch's logic cells where their nets pull them
+# Each unplaced cell goes to the weighted mean of the other pins of its nets,
+# in passes in which the places of the other new cells move too, so that a
+# chain of new cells lies along its path (the clique model: each of a net's
+# n other pins pulls with weight 1/n, so each net pulls once). Nets of more
+# than max_pins pins, such as the core reset, the clear and the address bits,
+# reach across the tile and are tapped where the cell lies; they pull only a
+# cell that has no other net.
+proc place_patch {block cells {passes 200} {max_pins 16}} {
+  set movable [dict create]
+  foreach inst $cells {
+    if {![$inst isPlaced]} {
+      dict set movable [$inst getName] $inst
+    }
+  }
+  # Each movable cell's pulls: a list of {weight x y} or {weight name}
+  set pulls [dict create]
+  set place [dict create]
+  set only_large 0
+  dict for {name inst} $movable {
+    set small {}
+    set large {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set others {}
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set other_name [$neighbour getName]
+        if {$other_name eq $name} {
+          continue
+        }
+        if {[dict exists $movable $other_name]} {
+          lappend others [list $other_name]
+        } else {
+          set box [$neighbour getBBox]
+          lappend others [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                               [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+      }
+      if {[llength $others] == 0} {
+        continue
+      }
+      set weight [expr {1.0 / [llength $others]}]
+      set pull {}
+      foreach other $others {
+        lappend pull [list $weight {*}$other]
+      }
+      if {[llength $others] + 1 > $max_pins} {
+        lappend large {*}$pull
+      } else {
+        lappend small {*}$pull
+      }
+    }
+    if {[llength $small] == 0} {
+      set small $large
+      incr only_large
+    }
+    if {[llength $small] == 0} {
+      utl::error FLW 937 "$name has no net to place it by"
+    }
+    dict set pulls $name $small
+    # Start at the mean of the placed pins, or at the tile's centre
+    set sx 0.0
+    set sy 0.0
+    set sw 0.0
+    foreach pull $small {
+      if {[llength $pull] == 3} {
+        lassign $pull weight x y
+        set sx [expr {$sx + $weight * $x}]
+        set sy [expr {$sy + $weight * $y}]
+        set sw [expr {$sw + $weight}]
+      }
+    }
+    if {$sw > 0} {
+      dict set place $name [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+    } else {
+      set core [$block getCoreArea]
+      dict set place $name [list [expr {([$core xMin] + [$core xMax]) / 2.0}] \
+                                 [expr {([$core yMin] + [$core yMax]) / 2.0}]]
+    }
+  }
+  # Move each cell to the weighted mean of its pulls until the places settle
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set shift 0.0
+    dict for {name pull_list} $pulls {
+      set sx 0.0
+      set sy 0.0
+      set sw 0.0
+      foreach pull $pull_list {
+        if {[llength $pull] == 3} {
+          lassign $pull weight x y
+        } else {
+          lassign $pull weight other
+          lassign [dict get $place $other] x y
+        }
+        set sx [expr {$sx + $weight * $x}]
+        set sy [expr {$sy + $weight * $y}]
+        set sw [expr {$sw + $weight}]
+      }
+      lassign [dict get $place $name] ox oy
+      set nx [expr {$sx / $sw}]
+      set ny [expr {$sy / $sw}]
+      set shift [expr {max($shift, abs($nx - $ox) + abs($ny - $oy))}]
+      dict set place $name [list $nx $ny]
+    }
+    if {$shift < 10} {
+      break
+    }
+  }
+  utl::info FLW 938 [format "Patch placed in %d passes, last move %.3f um; %d cells only by nets of over %d pins" \
+    [expr {$pass + 1}] [expr {$shift / [$block getDefUnits]}] $only_large $max_pins]
+  set core [$block getCoreArea]
+  dict for {name inst} $movable {
+    lassign [dict get $place $name] x y
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], round($x - [$master getWidth] / 2.0)))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], round($y - [$master getHeight] / 2.0)))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The nets that the patch creates
+proc patch_nets {ports clock_net} {
+  set nets {}
+  dict for {port net} $ports {
+    if {$net ne $clock_net && [string match u_config/eco_b_* [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Give each net without parasitics a wire load of its own
+# The session reads the parent's extracted wires, and a net that the patch
+# creates has none (EST-0027; the kit has no wire-load model), so its slack
+# counts no wire. Each such net gets the capacitance of its pins' half
+# perimeter at the platform's signal wire capacitance (set_wire_rc -signal).
+# Wire resistance is left out: 20 um of M2 adds some 2 ps. These loads serve
+# only this session's report; the fix stages time the routed wires.
+proc patch_wire_loads {nets {cap_per_um 0.173323}} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set longest 0.0
+  set longest_net ""
+  foreach net $nets {
+    set x0 1e30
+    set y0 1e30
+    set x1 -1e30
+    set y1 -1e30
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+    if {$x1 < $x0} {
+      continue
+    }
+    set length [expr {($x1 - $x0 + $y1 - $y0) / $units}]
+    if {$length > $longest} {
+      set longest $length
+      set longest_net [$net getName]
+    }
+    set_load [expr {$length * $cap_per_um}] [get_nets [$net getName]]
+  }
+  utl::info FLW 939 [format "Wire loads on %d patch nets; longest %s, %.1f um" [llength $nets] $longest_net $longest]
+}
+
 # Create the cells and their nets
 lassign [eco_create_cells $block $patch u_config/eco_b_ $ports $flop_names] added ports
 
@@ -251,18 +426,19 @@ dict for {port net} $ports {
 odb::dbNet_destroy $clock_net
 eco_check_nets $nets
 
-# Place the logic at the centre of its pins, then legalize the new cells
-eco_place_centroid $added
+# Place the logic where its nets pull it, then legalize the new cells
+place_patch $block $added
 eco_legalize $block $before
 
+# Give the patch's new nets a wire load of their own
+patch_wire_loads [patch_nets $ports $clock_net]
+
 # Report the patch's slack, and leave its repair to the fix stages
-# The patch's nets have no parasitics in this session (EST-0027; the kit has
-# no wire-load model), so this slack counts no wire. In runs/027 a hold
-# repair here inserted 37 buffers against -32.4 ps so estimated; routed, the
-# worst setup path into flag 2 (-358.9 ps at SS) ran through five of them.
-# The fix stages (flow/eco_b_fix.mk) repair setup and hold on the routed
-# patch's extracted wires.
+# The slack counts the wire loads above, without wire resistance, and no wire
+# from a parent's net to its new pins. The fix stages (flow/eco_b_fix.mk)
+# repair setup and hold on the routed patch's extracted wires.
 eco_slack $added
+report_checks -path_delay max -through [get_pins u_config/saturation_flags*/D] -group_path_count 5 -endpoint_path_count 1 -fields {cap slew} -digits 1 -corner slow
 
 # Keep cells with M2 shapes clear of the kept M2 wires
 eco_clear_m2 $block $before
