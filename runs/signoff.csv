@@ -38,17 +38,17 @@ alu_tile_eco_b,bench_fft256_cycles,1088
 alu_tile_eco_b,bench_fft_active_from_ns,42567
 alu_tile_eco_b,bench_fft_active_to_ns,47122
 alu_tile_eco_b,bench_read_to_write_cycles,7
-alu_tile_eco_b,cell_area_um2,10289.6
-alu_tile_eco_b,cells_moved_pct,0.00278769
+alu_tile_eco_b,cell_area_um2,10298.7
+alu_tile_eco_b,cells_moved_pct,0
 alu_tile_eco_b,core_area_um2,29809.1
 alu_tile_eco_b,die_area_um2,30990.1
 alu_tile_eco_b,excepted_endpoints,328
 alu_tile_eco_b,exceptions,11
-alu_tile_eco_b,hold_slack_ns,0.006545
+alu_tile_eco_b,hold_slack_ns,0.006336
 alu_tile_eco_b,max_delays_ns,1.017
 alu_tile_eco_b,period_ns,1.01725
-alu_tile_eco_b,power_mw,71.1634
-alu_tile_eco_b,setup_slack_ns,0.008058
-alu_tile_eco_b,synth_cells,66693
+alu_tile_eco_b,power_mw,71.1729
+alu_tile_eco_b,setup_slack_ns,0.005677
+alu_tile_eco_b,synth_cells,67013
 alu_tile_eco_b,timed_endpoints,40953
-alu_tile_eco_b,wire_length_um,512782
+alu_tile_eco_b,wire_length_um,512745
