@@ -881,3 +881,43 @@ something are beside this file.
      - 5 markers
      - 
      - 028
+   * - 029a
+     - Trial, ECO B's script alone on a copy of revision A's database: patch placed by its nets' pull (clique model) in 16 passes; with wire loads from each new net's half perimeter, patch slack +60.5 ps setup, -15.6 ps hold
+     - ECO
+     - +60.5 (patch, estimated)
+     - 
+     - -15.6 (patch, estimated)
+     - 
+     - 
+     - 
+     - 029
+   * - 029b
+     - make fix FLOW_THREADS=12 and make eco-b FLOW_THREADS=8 (commit d7ed41c): base and revision A byte for byte equal to run 028's; ECO B 226 cells added, 0 moved, 458 nets, 5 rounds; routed -5.2 ps hold, +5.8 ps setup
+     - fix, ECO
+     - +5.8 (B, routed ECO)
+     - 0.0
+     - -5.2 (B, routed ECO)
+     - 
+     - 0 markers
+     - 
+     - 029
+   * - 029c
+     - Revision B's fix stages: the first inserts 3 slew buffers and 3 hold buffers (6 cells, 10 nets, routed in 1 round); the second and third change nothing
+     - fix
+     - +5.7 (B)
+     - 0.0
+     - +4.8 (B)
+     - 
+     - 0 markers
+     - 10,299 (B)
+     - 029
+   * - 029d
+     - --record on revision B from its patched copy: every check passes, the 5 fails being its pending rows only; 232 cells added, 0% moved
+     - sign-off
+     - +5.7 (B)
+     - 
+     - +6.3 (B)
+     - 
+     - 0
+     - 10,299 (B)
+     - 029
