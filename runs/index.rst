@@ -921,3 +921,23 @@ something are beside this file.
      - 0
      - 10,299 (B)
      - 029
+   * - 030a
+     - make signoff SIGNOFF_ARGS=--release FLOW_THREADS=12 ECO_THREADS=8 THREADS=5 from a new checkout of f569cc7 and an empty build folder: the base built byte for byte equal to release 1.0's (detailed route 2 h 12 min on this machine), SIGNOFF PASS with the release bars, 30 passed
+     - sign-off
+     - +23.1 (base)
+     - 
+     - +8.6 (base)
+     - 0
+     - 0
+     - 10,264 (base)
+     - 030
+   * - 030b
+     - The same make: revision A built byte for byte equal to release 1.0's (ECO A 1 h 16 min), SIGNOFF PASS with the release bars from its patched copy, 30 passed; ECO B started at 19:39 and had not ended when the record was committed
+     - sign-off
+     - +23.1 (A)
+     - 
+     - +8.7 (A)
+     - 
+     - 0
+     - 10,274 (A)
+     - 030

@@ -12,49 +12,53 @@ clock loads programs and tables and reads status.
 <img src="doc/images/routed.png" alt="Routed tile, base" width="120"> <img src="doc/images/routed_eco_b.png" alt="Routed tile, revision B" width="120">
 
 The routed tile, north up (`make picture`, scripts/gds_picture.py): left the
-base from the fixed GDS of run 017, which runs 026 and 027 rebuilt with the
-same shapes, right revision B from its GDS of run 027 (`make picture
-PICTURE_REVISION=eco_b`), which fails sign-off; this tree builds no revision B
-database (run 028). M3 to M5 in blues, M6 orange, M7 red
+base from the fixed GDS of run 017, which every later build has made again
+with the same shapes, right revision B from its GDS of run 029 (`make picture
+PICTURE_REVISION=eco_b`, commit d7ed41c). M3 to M5 in blues, M6 orange, M7 red
 and the M9 supply straps grey. The M7 supply straps stand every 10.8 um among
 the M7 wire over the middle of the tile, and the SRAM columns lie along the
 long edges. The ECOs' few hundred cells and nets do not show at this scale.
 
 ## Targets and results
 
-Figures come from runs 027 and 028 (records in runs/). The base and revision
-A were built from an empty build folder in run 027 (commit 711d95c) and
-again with this tree's fix stage in run 028 (commit 07ed609), byte for byte
-equal each time to release 1.0's databases (run 026); the base passed
-`signoff run --release` in both runs, at commit b2e471d in run 028.
-Revision B's figures are those of run 027 (commit 76858c1), built with the
-mended ECO B before the fix stage's mend; with this tree, `make eco-b` stops
-in revision B's first fix stage (run 028), so revision B has no database and
-no sign-off run from it.
+Figures come from runs 029 and 030 (records in runs/). Run 030 is one `make
+signoff SIGNOFF_ARGS=--release FLOW_THREADS=12 ECO_THREADS=8 THREADS=5` from
+an empty build folder at commit f569cc7. It built the base and revision A,
+byte for byte equal to release 1.0's databases (run 026), and gave each
+SIGNOFF PASS with the release bars; its build of revision B had not ended
+at this commit. Revision B's figures are those of run 029, the last finished
+layout of revision B (commit d7ed41c), from the `signoff run --record` on
+it, in which every check met its limit and which failed only on the pending
+rows that it showed to be stale (since removed). No run has yet given revision B SIGNOFF
+PASS, so revision B is not signed off. The base's and revision A's
+figures of the own checks (EX5 reserve, utilization, SLVT share, clock tree,
+scan and four-state reset) are those of run 027 on the same databases: in
+run 030 the own checks run after revision B's sign-off, which had not
+ended at this commit.
 Timing uses wires extracted from the routed database. The SRAM macros
 have only a typical timing view and no power model, so every timing, power
 and IR figure that involves them is an estimate.
 
-| Target | Specification | Base, fixed (runs 027 and 028) | Revision A (runs 027 and 028) | Revision B (run 027, not built by this tree) |
+| Target | Specification | Base, fixed (runs 027 and 030) | Revision A (runs 027 and 030) | Revision B (run 029, not signed off) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS with `--release` in the checkout: 30 passed; not applicable: frozen, antenna, levels, faults | PASS with `--release` from its patched copy: 30 passed; not applicable: lock, antenna, levels, faults | **FAIL** with `--release` from its patched copy: 25 passed; failed: routing, lvs, parasitics, slack, record; not applicable: lock, antenna, levels, faults |
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps | func: **-62.6 ps** at SS, into saturation flag 4, 3 endpoints (TT +214.4, FF +277.6); shift: +782.0 ps |
-| Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps | func: +34.3, +20.0, +7.3 ps; shift: +9.2, +9.5, +7.3 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS with `--release` in the checkout: 30 passed; not applicable: frozen, antenna, levels, faults | PASS with `--release` from its patched copy: 30 passed; not applicable: lock, antenna, levels, faults | no SIGNOFF PASS yet: in the `--record` run from its patched copy every check met its limit, and the run failed only on the five pending rows, since removed, under which nothing failed (run 029); no `--release` run |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps | func: +5.7 ps at SS, from the core reset's synchronizer into lane input 0 (register paths at TT +264.9, FF +332.5; the output paths' slack at TT and FF was not read); shift: +781.9 ps |
+| Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps | func: +33.2, +19.9, +6.3 ps; shift: +12.2, +13.3, +6.3 ps |
 | EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) | spent by ECO A: its result registers carry the ordinary 30 ps of uncertainty, and the worst setup path above is the base's | as revision A |
-| Slew, capacitance, fanout | within Liberty's limits | pass (the fix stage repairs the one slew pin that the routed database has, runs/011) | pass (the fix stage found no slew, setup or hold repair to make) | pass (the fix stage changed 88 cells: 89 resizes, 71 of them to another Vt in place, 14 buffers and 2 clones, runs/027) |
-| Standard cells | about 50,000 (an estimate) | 67,458 synthesized, 71,484 placed (10,264 um2) | 67,528 synthesized from revision A's RTL; ECO A added 100 cells and moved 0 of 71,584 placed | 67,013 synthesized from revision B's RTL; ECO B added 263 cells and moved none; with its fix stage, sign-off counts 279 added (at most 400) and 0.0056% moved (10,302 um2) |
+| Slew, capacitance, fanout | within Liberty's limits | pass (the fix stage repairs the one slew pin that the routed database has, runs/011) | pass (the fix stage found no slew, setup or hold repair to make) | pass (the first fix stage adds 3 buffers on the one slew net and 3 hold buffers; the second and third change nothing, runs/029) |
+| Standard cells | about 50,000 (an estimate) | 67,458 synthesized, 71,484 placed (10,264 um2) | 67,528 synthesized from revision A's RTL; ECO A added 100 cells and moved 0 of 71,584 placed | 67,013 synthesized from revision B's RTL; ECO B added 226 cells and moved none; with its fix stage, sign-off counts 232 added (at most 400) and 0% moved (10,299 um2) |
 | `TABLE_DEPTH` | 4 to 16 | 10, set by the FFT-256 program's 10 address generation entries (run 001) | 10 | 10 |
 | Outline | 4:1 at 46% starting utilization, die at most 31,200 um2 | die 88.02 x 352.08 um (30,990 um2), core 85.32 x 349.38 um, 45.99% | unchanged (frozen check passes) | unchanged (frozen check passes) |
-| Final utilization | (no limit) | 47.9% with taps | 47.9% with taps | 48.0% with taps |
-| SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) | 0.56% (402 cells, `make check-layout`) |
-| Global-route overflow | none | 0, 25.0% of the tracks used | (the ECO routes its 200 nets and 21 released ones, runs/018) | (the ECO routes its 502 nets, with 29 untouched nets kept as routed nets, runs/027) |
-| Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias | routing check passes; 508 mm of wire and 793,454 vias | **fails**: 4 shorts on V1 and 8 open nets at three Vt-swapped cells, 8 M1 minimum-area and 11 M1 short markers |
-| DRC | no violation | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows |
-| LVS | match | passes | passes | **fails**: the same shorts and opens |
-| Static IR drop | at most 2% per rail | 0.71% on VSS (5.0 mV), 0.57% on VDD (estimate) | 0.71% (5.0 mV) on the worse rail (estimate) | 0.71% on VSS (5.0 mV), 0.57% on VDD (estimate) |
+| Final utilization | (no limit) | 47.9% with taps | 47.9% with taps | not measured on this layout (`make check-layout` not run) |
+| SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) | not measured on this layout (`make check-layout` not run) |
+| Global-route overflow | none | 0, 25.0% of the tracks used | (the ECO routes its 200 nets and 21 released ones, runs/018) | (the ECO routes its 458 nets in five rounds, runs/029) |
+| Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias | routing check passes; 508 mm of wire and 793,454 vias | routing check passes: 0 opens of 71,541 nets, 0 shorts; 513 mm of wire |
+| DRC | no violation | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows | DRC check passes |
+| LVS | match | passes | passes | passes: 0 shorts, 0 opens of 71,543 nets |
+| Static IR drop | at most 2% per rail | 0.71% on VSS (5.0 mV), 0.57% on VDD (estimate) | 0.71% (5.0 mV) on the worse rail (estimate) | 0.71% on VSS (5 mV), 0.57% on VDD (estimate) |
 | Power, FFT workload | (no limit) | 71.1 mW, 46.9 mW of it the SRAMs' stated power (estimate) | 71.1 mW (estimate) | 71.2 mW (estimate) |
-| Clock tree | SRAM clock pins about 50 ps early | clk latency 464 ps at SS, register skew 113 ps; SRAM pins 38 ps before the register mean at SS (estimate) | clk latency 464 ps at SS, register skew 112 ps (tree unchanged) | clk latency 469 ps at SS, register skew 108 ps; SRAM pins 39 ps before the register mean at SS (tree unchanged; the flags on existing leaves; estimate) |
-| Port registers | budgets from the mean arrival | port skew 41 ps (signoff clocks check passes) | port skew 40 ps (signoff clocks check passes) | port skew 36 ps (signoff clocks check passes) |
+| Clock tree | SRAM clock pins about 50 ps early | clk latency 464 ps at SS, register skew 113 ps; SRAM pins 38 ps before the register mean at SS (estimate) | clk latency 464 ps at SS, register skew 112 ps (tree unchanged) | tree unchanged, the flags on existing leaves (frozen check passes); latency and skew not measured on this layout (`make clock-report` not run) |
+| Port registers | budgets from the mean arrival | port skew 41 ps (signoff clocks check passes) | port skew 40 ps (signoff clocks check passes) | port skew 38.7 ps at SS (signoff clocks check passes) |
 | FFT-256 throughput | `fft256_cycles` at most 1,120 | 1,088 | 1,088 | 1,088 |
 | Read-to-write latency | at most 9 cycles | 7 | 7 | 7 |
 | Bench on the RTL | every run passes | 16 of 16 items | 16 of 16 items, on revision A's RTL and cases | 16 of 16 items, on revision B's RTL and cases |
@@ -62,33 +66,34 @@ and IR figure that involves them is an estimate.
 | Equivalence, RTL match, structure, crossings | pass | pass on the final netlist | pass on the final netlist against revision A's RTL | pass on the final netlist against revision B's RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% | 100%, 95% |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
-| Scan | about 16 chains, ring domain on its own | 16 chains (15 of 647 or 648 flops on clk, 117 on ring_clk); the shift simulation passes on every chain of the fixed netlist with no SRAM enabled or changed | 16 chains, unchanged (ECO A adds no flop); the shift simulation passes on every chain | 16 chains: flags 0 to 2 lengthen chain 10 to 651 flops and flags 3 and 4 chain 11 to 649; the shift simulation passes on every chain with the new lengths and no SRAM enabled or changed |
-| Four-state reset | no output unknown after reset | passes | passes on revision A's RTL | passes on revision B's RTL |
+| Scan | about 16 chains, ring domain on its own | 16 chains (15 of 647 or 648 flops on clk, 117 on ring_clk); the shift simulation passes on every chain of the fixed netlist with no SRAM enabled or changed | 16 chains, unchanged (ECO A adds no flop); the shift simulation passes on every chain | 16 chains, the five flags joining chains of clk; lengths and the shift simulation not run on this layout (`make check-layout`, `make scan-shift`) |
+| Four-state reset | no output unknown after reset | passes | passes on revision A's RTL | passes on revision B's RTL (run 027; that RTL has not changed since) |
 
 
 ## Status
 
-**The base and revision A are signed off; revision B is not (runs 027 and
-028: the base's and revision A's figures from databases built at commit
-07ed609 and signed off at b2e471d, revision B's from commit 76858c1).** Revision B decides a saturation clamp on the
-rounded quotient: release 1.0's revision B flagged a narrowing whose
-truncated quotient -32769 rounds to -32768.
+**The base and revision A are signed off; revision B is not (runs 029 and
+030).** Revision B decides a saturation clamp on the rounded quotient:
+release 1.0's revision B flagged a narrowing whose truncated quotient -32769
+rounds to -32768.
 
-- Base and revision A: built with this tree's fix stage (`make fix
-  FLOW_THREADS=12`, `make eco-a FLOW_THREADS=8`), byte for byte equal to
-  release 1.0's databases, and their views equal to the committed ones. The
-  base's `signoff run --release` in the checkout gave SIGNOFF PASS, 30
-  passed, lock included, and revision A's from its patched copy SIGNOFF
-  PASS, 30 passed (run 028), with the figures of run 027.
-- Revision B: this tree does not build it. ECO B on revision A adds the 226
-  patch cells and moves none, and its routing converges in five rounds, but
-  the routed ECO B misses setup by 267.2 ps at SS, and its first fix stage
-  (215 cells changed) leaves 24 router markers after its three routing
-  rounds, so `make eco-b` stops there (run 028). Run 027's revision B, built
-  before the fix stage's mend, failed sign-off on routing, LVS, parasitics,
-  setup (-62.6 ps at SS) and the record; those misses stand in
-  signoff/pending. See Open.
-- The sign-off runs were started by hand, not by one `make signoff`.
+- Base and revision A: run 030, one `make signoff` with the release bars
+  from an empty build folder at commit f569cc7, built both byte for byte
+  equal to release 1.0's databases and gave each SIGNOFF PASS.
+- Revision B: `make eco-b` builds it (run 029, commit d7ed41c). ECO B on
+  revision A places each patch cell at the weighted mean of the other pins
+  of its nets, over passes in which the other new cells move too, and moves
+  no existing cell. Its 458 nets route in five rounds, and its first fix
+  stage adds 3 slew buffers and 3 hold buffers; the second and third change
+  nothing. In the `signoff run --record` on that layout every check met its limit
+  (setup +5.7 ps at SS, hold +6.3 ps at FF, 232 cells added, 0% moved), and
+  the run failed only on the five rows of signoff/pending, under which
+  nothing failed any more and which were then removed. No sign-off run since has given it
+  SIGNOFF PASS, and the own checks (scan shift, check-layout, clock reports,
+  four-state reset) have not run on it. Run 030's build of revision B had
+  not ended at this commit.
+- The one `make signoff` that signs off all three configurations is still
+  to be done.
 - Release 1.0 (run 026, commit a2f1296) signed off all three configurations
   from one `make signoff`; its revision B has the false flag. Its ECO B
   patches and script are kept in eco/superseded/eco_b_1_0 and run at that
@@ -108,20 +113,21 @@ Closed at this commit:
 - The full-size RTL, frozen at commit 7edea9e and changed after freeze for the
   reasons in doc/spec.rst (RTL freeze).
 - Timing at every corner in both modes, slew, IR drop, DRC, routing and every
-  other sign-off check on the base and on revision A, with the release bars
-  (run 027, and for both with release 1.0's revision B from one `make
-  signoff` of all three from an empty build folder in run 026).
+  other sign-off check on the base and revision A, with the release bars,
+  from one `make signoff` from an empty build folder (run 030).
 - Revision B's RTL, patch block and ECO script decide a saturation clamp on
-  the rounded quotient; the new case alu_saturation_round fails the bench on
-  the unmended RTL and passes on the mended one, and the equivalence check
-  passes on revision B's final netlist (runs/027).
+  the rounded quotient; the case alu_saturation_round fails the bench on
+  the unmended RTL and passes on the mended one (runs/027), and the
+  equivalence check passes on revision B's final netlist (run 029).
+- ECO B's script places its patch by the pull of the patch's nets (the
+  clique model, nets of more than 16 pins left out), and reports the patch's
+  slack with wire loads from each new net's half perimeter; `make eco-b`
+  builds revision B with it, and every sign-off check meets its limit on
+  the result (runs/029).
 - Hand-off views of the base and both revisions (views/fixed, views/eco_a,
   views/eco_b), each mode's SDC written from the files of that mode in the
   sign-off configuration, held to what make builds by each configuration's
-  rebuilt check (run 027).
-- A release run within a working session: 4 hours 29 minutes for the whole
-  make on 15 cores (run 026), of which the base's detailed routing took 1 hour
-  12 minutes and revision B's ECO 1 hour 15 minutes.
+  rebuilt check (the base and revision A in run 030, revision B in run 029).
 - The power grid with straps on every layer from M5 to M9, each pair of
   layers joined at its own cut pitch (doc/spec.rst, Power grid).
 - The fix stage inside `make fix` and `make signoff`: it repairs slew, setup
@@ -156,54 +162,41 @@ Closed at this commit:
 
 Open:
 
-- Revision B is not built by this tree (runs/028). ECO B no longer repairs
-  hold before routing, where it timed its patch without wires: in run 027
-  its 37 hold buffers lay on the worst setup paths (five of them on the path
-  into flag 2, -358.9 ps at SS), and without them the flow's report of the
-  routed ECO B shows no hold miss at SS or FF (+5.3 ps). Its routing now widens the guides of nets whose short no
-  round could otherwise change, and converges in five rounds. The routed ECO
-  B misses setup by 267.2 ps at SS on paths through the patch's long nets
-  (in run 027's database, a 100 um wire from ALU 4's overflow logic to
-  `u_config/eco_b_420`), and its first fix
-  stage, which inserts 27 buffers, resizes 265 cells (73 of them up) and
-  clones 11, leaves 24 router markers after its three routing rounds, so
-  `make eco-b` stops. The second and third fix stages (sizing and Vt swaps
-  only, flow/eco_b_fix.mk) have not run. Trials of the first fix stage with
-  six routing rounds, and with Vt swaps, buffers and clones only, stopped
-  too, on markers between nets that the fix stage routes itself, which its
-  rounds cannot release (runs/028). Not tried: repairing the patch inside
-  ECO B's script with a wire estimate of its own, or placing each ALU's flag
-  logic beside that ALU. ECO B's routing and revision B's fix stages are now
-  two make stages, so a change to the fix stages starts from ECO B's routed
-  database. The next build redoes the base's fix stage and ECO A once, since
-  flow/fix.tcl (a comment) and scripts/eco.mk changed after run 028.
 - The fix stage's repair times two kinds of net without their wires: a net
   that it creates (a buffer's or a clone's output; OpenROAD's EST-0027, the
   kit having no wire-load model) and a net that a pin swap moves to another
-  pin, whose extracted network has no node there. In run 027 that made +5.7
-  ps of estimate into -62.6 ps routed at SS (runs/028). Revision B's fix
-  stages bar pin swaps; the base's and revision A's fix stages, which make
-  no setup repair, are unchanged. Estimated and extracted wires cannot be
+  pin, whose extracted network has no node there (runs/028). Revision B's
+  fix stages bar pin swaps; the base's and revision A's fix stages, which
+  make no setup repair, allow them. Estimated and extracted wires cannot be
   mixed in one session (EST-0104).
-- Run 027's revision B (the committed views/eco_b and the layout picture)
-  failed sign-off: 4 V1 shorts and 8 open nets at three cells whose pins the
-  fix stage swapped while it put back their nets' old wires, partial
-  parasitics on those nets, setup -62.6 ps at SS into saturation flag 4, and
-  the record. Its misses stand in signoff/pending.
-- The ECO B script places each patch cell at the centre of its pins, so the
-  flag logic shared by the five ALUs has wires of up to 100 um; a placement
-  that keeps each ALU's flag logic beside it was not tried.
-- Revision B synthesizes to 67,013 cells in run 027 (66,693 in run 026),
+- Revision B is not signed off: no run has given its layout of run 029
+  SIGNOFF PASS, and the own checks have not run on it (see Status).
+- The whole `make signoff` no longer fits in a working session of 6 hours on
+  the machine of run 030, which ran the same steps about 1.85 times slower
+  than run 026's: the base's detailed routing took 2 hours 12 minutes
+  against 1 hour 12 minutes, and ECO A 1 hour 16 minutes against 40
+  minutes. Run 026 took 4 hours 29 minutes in all; run 030 reached ECO B
+  after 4 hours 40 minutes. Revision B's routing took 1 hour 22 minutes in
+  run 029 on a faster machine.
+- ECO A's script still places each patch cell at the centre of its pins and
+  repairs hold before routing with the patch timed without wires; ECO B's
+  placement by its nets' pull was not tried on it. Revision A meets timing
+  as it is (run 030).
+- Revision B's worst setup path (+5.7 ps at SS) runs from the core reset's
+  synchronizer, whose net the patch taps, into lane input 0; the base's
+  worst setup slack is +23.1 ps. Whether the patch's new loads on that net
+  slow the path was not examined.
+- Revision B synthesizes to 67,013 cells in runs 027 and 029 (66,693 in run 026),
   fewer than revision A's 67,528, although ECO B adds logic. In run 026 most
   of the difference lay in modules whose RTL ECO B does not change (the
   crossbar selects and the decoder tables mapped to 2% to 3% less area in
   revision B). Why synthesis maps the same RTL differently in the two
   designs was not examined, and run 027's module figures were not read.
-- In rounds 2 and 3 the save's check of revision B left 21 distinct markers
-  at the check's worker edges to sign-off: end-of-line keep-outs and spacings
-  on M2 and M4 around u_config/eco_b_055, ex5_pack[2] of ALU 3 and
-  accumulator bits of ALUs 1 and 2 (runs/027). The sign-off DRC deck judged
-  no marker in its windows; the routing check's faults lie elsewhere (above).
+- ECO B's rounds left the save's check's markers at its worker edges
+  (FLW-0989) to sign-off: end-of-line keep-outs and spacings on M2, M4 and
+  M5 around `accumulator[26]` of ALUs 0 and 1, `ex5_pack` of ALUs 3 and 4
+  and `u_config/_003_` (runs/029). The sign-off routing check and LVS found
+  no short or open, and its DRC check, which samples windows, passed.
 - After the first pass of detailed routing, 58% of the markers lie on M2, at
   pin access. Cell padding removed only 4% of them (runs/022), so abutting
   cells are not their main cause. After the second pass, 560 of the 581 M3
@@ -227,9 +220,9 @@ Open:
   base's judged windows) and does not judge.
 - The clk registers spread over 113 ps at SS and the tree needed 1,646 hold
   buffers, against the aims of 60 ps and 1,000 (runs/011).
-- Detailed routing takes 67 to 78 minutes on 12 threads on the present
-  machine (runs 022 and 024), with the passes of runs 011 and 017, which took
-  153 and 219 minutes on earlier machines. Run 024 did not take cell padding
+- Detailed routing takes 67 to 78 minutes on 12 threads on the machines of
+  runs 022 and 024 and 132 minutes on that of run 030, with the passes of
+  runs 011 and 017, which took 153 and 219 minutes on earlier machines. Run 024 did not take cell padding
   into the base (runs/022).
 - The clk trunk has double spacing at the default width and runs from M4 up,
   where the plan names double width on M6 and M7 (run 008).
