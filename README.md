@@ -89,8 +89,8 @@ rounds to -32768.
   (setup +5.7 ps at SS, hold +6.3 ps at FF, 232 cells added, 0% moved), and
   the run failed only on the five rows of signoff/pending, under which
   nothing failed any more and which were then removed. No sign-off run since has given it
-  SIGNOFF PASS, and the own checks (scan shift, check-layout, clock reports,
-  four-state reset) have not run on it. Run 030's build of revision B had
+  SIGNOFF PASS, and the own checks on the layout (scan shift, check-layout,
+  clock reports) have not run on it. Run 030's build of revision B had
   not ended at this commit.
 - The one `make signoff` that signs off all three configurations is still
   to be done.
