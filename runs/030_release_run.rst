@@ -104,10 +104,23 @@ with ``release`` set, the same verdict and figures as run 028. Setup func
 +781.3 ps at SS. Hold func +34.4/+20.2/+8.7 ps, shift +12.0/+12.5/+8.7 ps.
 71.13 mW, 10,274 um2 of cells, 67,528 cells synthesized, 0% moved.
 
+Own checks of the base and revision A
+-------------------------------------
+
+Since the make runs the own checks only after all three sign-off runs, they
+were run by hand on the base and revision A from 20:33 to 20:42, beside ECO
+B, with the commands that ``scripts/signoff.sh`` uses. All passed:
+four-state reset (on each RTL); scan shift through all 16 chains with no
+SRAM enabled or changed; check-layout (SLVT share 0.47%, 337 cells; chains
+of 647 and 648 flops on clk and 117 on ring_clk); clock reports at SS and
+FF (clk registers 464.3 ps mean at SS, spread 112.4 ps on revision A, SRAM
+clock pins 38.0 ps before the register mean; port registers 479.3 ps mean
+on the base); and the base's EX5 reserve, +124.4 ps against 100 ps.
+
 Revision B
 ----------
 
 ``make eco-b`` started at 19:39 with ECO B's script on revision A. It had
 not ended when this record was committed, so revision B has no sign-off run
-in run 030 yet, and neither has any configuration's own checks, which
-``scripts/signoff.sh`` runs after all three sign-off runs.
+in run 030 yet, and its own checks, which ``scripts/signoff.sh`` runs
+after all three sign-off runs, have not run.

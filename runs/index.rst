@@ -932,7 +932,7 @@ something are beside this file.
      - 10,264 (base)
      - 030
    * - 030b
-     - The same make: revision A built byte for byte equal to release 1.0's (ECO A 1 h 16 min), SIGNOFF PASS with the release bars from its patched copy, 30 passed; ECO B started at 19:39 and had not ended when the record was committed
+     - The same make: revision A built byte for byte equal to release 1.0's (ECO A 1 h 16 min), SIGNOFF PASS with the release bars from its patched copy, 30 passed; own checks of the base and revision A by hand beside ECO B all pass; ECO B started at 19:39 and had not ended when the record was committed
      - sign-off
      - +23.1 (A)
      - 

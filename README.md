@@ -30,16 +30,16 @@ at this commit. Revision B's figures are those of run 029, the last finished
 layout of revision B (commit d7ed41c), from the `signoff run --record` on
 it, in which every check met its limit and which failed only on the pending
 rows that it showed to be stale (since removed). No run has yet given revision B SIGNOFF
-PASS, so revision B is not signed off. The base's and revision A's
-figures of the own checks (EX5 reserve, utilization, SLVT share, clock tree,
-scan and four-state reset) are those of run 027 on the same databases: in
-run 030 the own checks run after revision B's sign-off, which had not
-ended at this commit.
+PASS, so revision B is not signed off. The make runs its own checks after
+revision B's sign-off; on the base and revision A they were run by hand
+beside ECO B in run 030, with the commands of scripts/signoff.sh, and all
+passed with the figures below (EX5 reserve, utilization, SLVT share, clock
+tree, scan and four-state reset) unchanged from run 027.
 Timing uses wires extracted from the routed database. The SRAM macros
 have only a typical timing view and no power model, so every timing, power
 and IR figure that involves them is an estimate.
 
-| Target | Specification | Base, fixed (runs 027 and 030) | Revision A (runs 027 and 030) | Revision B (run 029, not signed off) |
+| Target | Specification | Base, fixed (run 030) | Revision A (run 030) | Revision B (run 029, not signed off) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS with `--release` in the checkout: 30 passed; not applicable: frozen, antenna, levels, faults | PASS with `--release` from its patched copy: 30 passed; not applicable: lock, antenna, levels, faults | no SIGNOFF PASS yet: in the `--record` run from its patched copy every check met its limit, and the run failed only on the five pending rows, since removed, under which nothing failed (run 029); no `--release` run |
 | Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps | func: +5.7 ps at SS, from the core reset's synchronizer into lane input 0 (register paths at TT +264.9, FF +332.5; the output paths' slack at TT and FF was not read); shift: +781.9 ps |
@@ -79,7 +79,8 @@ rounds to -32768.
 
 - Base and revision A: run 030, one `make signoff` with the release bars
   from an empty build folder at commit f569cc7, built both byte for byte
-  equal to release 1.0's databases and gave each SIGNOFF PASS.
+  equal to release 1.0's databases and gave each SIGNOFF PASS. The own
+  checks, run by hand on both beside ECO B, passed.
 - Revision B: `make eco-b` builds it (run 029, commit d7ed41c). ECO B on
   revision A places each patch cell at the weighted mean of the other pins
   of its nets, over passes in which the other new cells move too, and moves
