@@ -179,5 +179,6 @@ Open after this record
 - The save's check's markers at its workers' edges (FLW-0989) were left to
   sign-off: end-of-line keep-outs and
   spacings on M2, M4 and M5 around ``accumulator[26]`` of ALUs 0 and 1,
-  ``ex5_pack`` of ALUs 3 and 4 and ``u_config/_003_``. The sign-off routing
+  ``ex5_pack`` of ALUs 3 and 4 and ``u_config/_003_`` (run 030, which
+  routed the same database, counts them). The sign-off routing
   check and LVS found no short or open, and the DRC check passed (029d).

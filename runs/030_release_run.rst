@@ -120,7 +120,16 @@ on the base); and the base's EX5 reserve, +124.4 ps against 100 ps.
 Revision B
 ----------
 
-``make eco-b`` started at 19:39 with ECO B's script on revision A. It had
+``make eco-b`` started at 19:39 with ECO B's script on revision A. Its five
+routing rounds ended at 21:56:43 (2 h 15 min). The routed ECO B's database
+(variant eco_b_routed) has SHA-256
+1c547433b96cfc357c22fc01912449511abd727bbeab51a0feff90c33aabcf53, equal to
+run 029's. The saves of rounds 3 to 5 left 32, 21 and 21 markers at the
+check's worker edges to sign-off (FLW-0989): 49 on M2, 16 on M4 and 9 on
+M5, naming (a marker between two nets counts for each) ``ex5_pack[1]`` of ALU 4 (30), ``u_config/_003_`` (12),
+``accumulator[26]`` of ALUs 0 and 1 (10 each), ``ex5_pack[2]`` of ALU 3 (9),
+``accumulator[17]`` of ALU 2 against ``u_config/eco_b_068`` (3 each) and
+``accumulator[25]`` of ALU 1 (1). Revision B's fix stages had
 not ended when this record was committed, so revision B has no sign-off run
 in run 030 yet, and its own checks, which ``scripts/signoff.sh`` runs
 after all three sign-off runs, have not run.

@@ -92,7 +92,8 @@ rounds to -32768.
   nothing failed any more and which were then removed. No sign-off run since has given it
   SIGNOFF PASS, and the own checks on the layout (scan shift, check-layout,
   clock reports) have not run on it. Run 030's build of revision B had
-  not ended at this commit.
+  routed ECO B, byte for byte equal to run 029's, and had not ended its fix
+  stages at this commit.
 - The one `make signoff` that signs off all three configurations is still
   to be done.
 - Release 1.0 (run 026, commit a2f1296) signed off all three configurations
@@ -193,10 +194,12 @@ Open:
   crossbar selects and the decoder tables mapped to 2% to 3% less area in
   revision B). Why synthesis maps the same RTL differently in the two
   designs was not examined, and run 027's module figures were not read.
-- ECO B's rounds left the save's check's markers at its worker edges
-  (FLW-0989) to sign-off: end-of-line keep-outs and spacings on M2, M4 and
-  M5 around `accumulator[26]` of ALUs 0 and 1, `ex5_pack` of ALUs 3 and 4
-  and `u_config/_003_` (runs/029). The sign-off routing check and LVS found
+- ECO B's rounds left the save's check's markers at its worker edges to
+  sign-off: 74 warnings (FLW-0989) over the saves of rounds 3 to 5, 49 on
+  M2, 16 on M4 and 9 on M5, end-of-line keep-outs and corner spacings on
+  `ex5_pack[1]` of ALU 4, `ex5_pack[2]` of ALU 3, `accumulator[26]` of ALUs
+  0 and 1, `accumulator[17]` of ALU 2 against `u_config/eco_b_068`, and
+  `u_config/_003_` (runs 029 and 030). The sign-off routing check and LVS found
   no short or open, and its DRC check, which samples windows, passed.
 - After the first pass of detailed routing, 58% of the markers lie on M2, at
   pin access. Cell padding removed only 4% of them (runs/022), so abutting
