@@ -129,7 +129,10 @@ check's worker edges to sign-off (FLW-0989): 49 on M2, 16 on M4 and 9 on
 M5, naming (a marker between two nets counts for each) ``ex5_pack[1]`` of ALU 4 (30), ``u_config/_003_`` (12),
 ``accumulator[26]`` of ALUs 0 and 1 (10 each), ``ex5_pack[2]`` of ALU 3 (9),
 ``accumulator[17]`` of ALU 2 against ``u_config/eco_b_068`` (3 each) and
-``accumulator[25]`` of ALU 1 (1). Revision B's fix stages had
-not ended when this record was committed, so revision B has no sign-off run
-in run 030 yet, and its own checks, which ``scripts/signoff.sh`` runs
+``accumulator[25]`` of ALU 1 (1). Revision B's three fix stages ended at
+22:31:22, and its database (variant eco_b) has SHA-256
+0a26c132f906e438313f9a2fb5925c4fded0ee22d3e9276b13c2d21065247cf9, equal to
+run 029's, from which views/eco_b and the layout picture were made. Its
+sign-off run had not ended when this record was committed, so revision B
+has no verdict in run 030 yet, and its own checks, which ``scripts/signoff.sh`` runs
 after all three sign-off runs, have not run.

@@ -91,9 +91,9 @@ rounds to -32768.
   the run failed only on the five rows of signoff/pending, under which
   nothing failed any more and which were then removed. No sign-off run since has given it
   SIGNOFF PASS, and the own checks on the layout (scan shift, check-layout,
-  clock reports) have not run on it. Run 030's build of revision B had
-  routed ECO B, byte for byte equal to run 029's, and had not ended its fix
-  stages at this commit.
+  clock reports) have not run on it. Run 030 built revision B again byte
+  for byte equal to run 029's database; its sign-off run had not ended at
+  this commit.
 - The one `make signoff` that signs off all three configurations is still
   to be done.
 - Release 1.0 (run 026, commit a2f1296) signed off all three configurations
