@@ -66,7 +66,7 @@ release-manifest:
 	bash scripts/release_manifest.sh $(ALU_RESULTS) $(FLOW_PROJECT)/build/views
 
 help:
-	@echo "targets: model cases lint bench function fourstate mutant-proof synth floorplan place cts grt route finish"
+	@echo "targets: model cases lint bench function fourstate saturation-flags mutant-proof synth floorplan place cts grt route finish"
 	@echo "         fix early check-floorplan check-layout clock-report scan-shift views views-update picture ci signoff release-manifest"
 	@echo "         eco-a-source eco-a-model eco-a-bench eco-a-synth eco-a-patch eco-a"
 	@echo "         eco-b-source eco-b-model eco-b-bench"

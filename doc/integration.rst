@@ -286,15 +286,8 @@ Revisions
        written result and cleared by the ring's clear command and by the core
        reset; a saturation in the cycle of a clear sets the flag (Interface,
        Address map). The patch is 226 cells
-       (eco/eco_b/saturation_flags.sv synthesized alone; 118 in release 1.0). In
-       ``saturation_flags``, ``select_n`` bit e(e-1)/2 + j is the inverted link
-       select of west ALU j by east ALU e, and ``answer_data`` bits 4..0 carry
-       the ``saturations`` read and bit 5 status bit 7. For ALU k, bit k of
-       ``saturate`` is its saturation select, bit k of ``truncated_msb`` and
-       of ``rounded_msb`` bit 15 of its truncated and of its rounded quotient,
-       bits 24k+23..24k of ``accumulator_high`` its accumulator bits 39..16
-       and bits 4k+3..4k of ``shift`` its EX5 shift; from them the block
-       decides a clamp on the rounded quotient. Pins and macros are unchanged; the five
+       (eco/eco_b/saturation_flags.sv synthesized alone; 118 in release 1.0),
+       whose ports are given in `Revision B patch block`_. Pins and macros are unchanged; the five
        flag registers are new sinks on existing clock leaves and join existing
        scan chains, each before a different free-running flop.
        Run 029: ECO B placed its 226 patch cells by their nets' pull and
@@ -306,6 +299,102 @@ Revisions
        on the five rows of signoff/pending, under which nothing failed any
        more (since removed). No run has yet given it SIGNOFF PASS, so
        revision B is not signed off.
+
+Revision B patch block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO B script copies the cells of ``saturation_flags`` into revision A's
+routed database, and each port becomes a net that revision A already has or
+a new D net of an answer register. Bit k of a five-bit port belongs to ALU k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Width
+     - Net in revision A
+   * - ``clock``
+     - 1
+     - ``clk`` at a free-running clock leaf
+   * - ``saturate``
+     - 5
+     - Saturation select of the narrowing. It is set when the truncated
+       quotient lies outside -32768..32767, or when it is 32767 and the
+       rounding carry is 1.
+   * - ``truncated_msb``
+     - 5
+     - Bit 15 of the truncated quotient
+   * - ``rounded_msb``
+     - 5
+     - Bit 15 of the rounded quotient, the 16-bit sum of the truncated
+       quotient and the rounding carry
+   * - ``accumulator_high``
+     - 120
+     - Bits 24k+23..24k: accumulator bits 39..16
+   * - ``shift``
+     - 20
+     - Bits 4k+3..4k: the EX5 shift
+   * - ``overflow``
+     - 10
+     - Bit 2k+l: lane l of the packed add or subtract clamps
+   * - ``code``
+     - 15
+     - Bits 3k+2..3k: the EX5 pack code
+   * - ``enable``
+     - 5
+     - The result register loads at the coming edge (pack enable). It is
+       never set under pack code 0.
+   * - ``select_n``
+     - 10
+     - Bit e(e-1)/2 + j, for west ALU j of east ALU e: low when ALU e's
+       link narrowed value is ALU j's N, that is, when ALU j is the nearest
+       ALU west of e whose ``pass`` bit is 0. At most one bit of each east
+       ALU is low.
+   * - ``core_reset``
+     - 1
+     - Synchronized core reset, active high
+   * - ``clear_n``
+     - 1
+     - Low in the cycle in which a ``clear`` of ``control`` acts
+   * - ``decide_n``
+     - 1
+     - Low in the cycle in which the configuration port's answer registers
+       load (DECIDE)
+   * - ``write_held_n``
+     - 1
+     - Low when the held ring request is a write
+   * - ``address_n``
+     - 16
+     - Inverted address of the held ring request
+   * - ``answer_data_old``
+     - 6
+     - D inputs that revision A gives answer data bits 4..0 (bits 4..0) and
+       bit 7 (bit 5)
+   * - ``answer_done_old``
+     - 1
+     - D input that revision A gives the answer's done register
+   * - ``answer_data_new``
+     - 6
+     - New D inputs of the same answer data registers
+   * - ``answer_done_new``
+     - 1
+     - New D input of the done register
+
+ALU k clamps when its rounded quotient, taken as an exact sum, lies outside
+-32768..32767. At each clock edge, flag k is cleared by ``core_reset`` and
+otherwise keeps its value unless ``clear_n`` is low, and it is set, in the
+same cycle as a clear too, when ``enable`` of ALU k is set and either its
+pack code is 1, 2 or 7 and ALU k clamps, or its pack code is 3 to 6 and
+either lane clamps. It is also set when ALU k clamps and an east ALU e,
+whose ``enable`` is set and whose pack code is 1 or 2, selects ALU k.
+
+The answer outputs equal the old inputs in every cycle but a read. A read is
+a cycle with ``decide_n`` low, ``write_held_n`` high and ``core_reset`` low.
+In a read of 0x0404 the flags are ORed into bits 4..0 of the answer data and
+the done output is set. In a read of 0x0401 bit 5 of the answer data is ORed
+with status bit 7, which is set while any flag is set. Revision A answers
+0x0404 as undone with zero data, and gives status bit 7 as 0.
 
 
 Figures that rest on estimates

@@ -941,3 +941,13 @@ something are beside this file.
      - 0
      - 10,274 (A)
      - 030
+   * - 031
+     - Port bench of the ECO B patch block (make saturation-flags): passes on the block, detects 23 of 23 listed faults, and 103 one-token faults of 186, with 38 not compiling and 45 proved equivalent by Yosys; no flow run
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 031

@@ -51,6 +51,7 @@ verdict() {
 step model make -s model
 step cases make -s cases
 step fourstate make -s fourstate
+step saturation-flags make -s saturation-flags
 
 # Start the testbench, coverage and mutants beside the flow
 echo "ci: step function started in the background, log build/ci/function.log"

@@ -130,6 +130,7 @@ for revision in "${built[@]}"; do
     own_check "eco_$revision:fourstate" make -s -C "build/eco_$revision/src" fourstate
     own_checks "eco_$revision" "$results/eco_$revision/6_final.odb"
 done
+own_check eco_b:saturation-flags make -s saturation-flags
 
 echo "signoff.sh: own checks passed: ${passed[*]:-none}"
 echo "signoff.sh: own checks open in signoff/pending: ${open[*]:-none}"

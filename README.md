@@ -21,12 +21,13 @@ long edges. The ECOs' few hundred cells and nets do not show at this scale.
 
 ## Targets and results
 
-Figures come from runs 029 and 030 (records in runs/). Run 030 is one `make
+Figures come from runs 029 and 030 (records in runs/), and those of the
+ECO B patch block's port bench from run 031. Run 030 is one `make
 signoff SIGNOFF_ARGS=--release FLOW_THREADS=12 ECO_THREADS=8 THREADS=5` from
 an empty build folder at commit f569cc7. It built the base and revision A,
 byte for byte equal to release 1.0's databases (run 026), and gave each
-SIGNOFF PASS with the release bars; its build of revision B had not ended
-at this commit. Revision B's figures are those of run 029, the last finished
+SIGNOFF PASS with the release bars. It built revision B too, but it ended
+with its working session before revision B's sign-off run gave a verdict. Revision B's figures are those of run 029, the last finished
 layout of revision B (commit d7ed41c), from the `signoff run --record` on
 it, in which every check met its limit and which failed only on the pending
 rows that it showed to be stale (since removed). No run has yet given revision B SIGNOFF
@@ -64,7 +65,7 @@ and IR figure that involves them is an estimate.
 | Bench on the RTL | every run passes | 16 of 16 items | 16 of 16 items, on revision A's RTL and cases | 16 of 16 items, on revision B's RTL and cases |
 | Gate-level bench | passes on the final netlist | 24 of 24 items | 24 of 24 items | 24 of 24 items |
 | Equivalence, RTL match, structure, crossings | pass | pass on the final netlist | pass on the final netlist against revision A's RTL | pass on the final netlist against revision B's RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% | 100%, 95% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% | 100%, 95%; the patch block's port bench detects each of its 23 listed faults and 103 of 186 one-token faults, the other 45 that compile proved equivalent (run 031) |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 | Scan | about 16 chains, ring domain on its own | 16 chains (15 of 647 or 648 flops on clk, 117 on ring_clk); the shift simulation passes on every chain of the fixed netlist with no SRAM enabled or changed | 16 chains, unchanged (ECO A adds no flop); the shift simulation passes on every chain | 16 chains, the five flags joining chains of clk; lengths and the shift simulation not run on this layout (`make check-layout`, `make scan-shift`) |
 | Four-state reset | no output unknown after reset | passes | passes on revision A's RTL | passes on revision B's RTL (run 027; that RTL has not changed since) |
@@ -92,8 +93,8 @@ rounds to -32768.
   nothing failed any more and which were then removed. No sign-off run since has given it
   SIGNOFF PASS, and the own checks on the layout (scan shift, check-layout,
   clock reports) have not run on it. Run 030 built revision B again byte
-  for byte equal to run 029's database; its sign-off run had not ended at
-  this commit.
+  for byte equal to run 029's database, and the run ended with its working
+  session before revision B's sign-off run gave a verdict.
 - The one `make signoff` that signs off all three configurations is still
   to be done.
 - Release 1.0 (run 026, commit a2f1296) signed off all three configurations
@@ -151,6 +152,15 @@ Closed at this commit:
   its old wire (a pin swap or a clone on a Vt-swapped cell shorted and opened
   nets in run 027). On the base and revision A this adds no net and leaves
   the databases as they were (runs/028).
+- The port bench of ECO B's patch block (`make saturation-flags`, a CI
+  step and one of revision B's own checks), written from the integration
+  note's port table (Revision B patch block) and the interface's saturation
+  flags. It passes on eco/eco_b/saturation_flags.sv and fails on each of the
+  23 one-line faults in tests/cases/saturation_flags/faults.txt, among them
+  the answer data read from `answer_data_old[4:1]`. Of the 186 faults with
+  one changed operator or number on the block's logic lines it detects 103,
+  38 do not compile and Yosys proves the other 45 equivalent to the block
+  (runs/031). It runs on the block's RTL, not on the synthesized patch.
 - ECO A and ECO B as patches in eco/, each passing the bench on its patched
   copy, and the ECO scripts flow/eco_a.tcl and flow/eco_b.tcl with their
   patch netlists; doc/integration.rst for chip integration.
@@ -164,6 +174,9 @@ Closed at this commit:
 
 Open:
 
+- ECO A's patch blocks (eco/eco_a/round_carry.sv and round_sticky.sv) have
+  no port bench. A fault in them passes CI and is seen only by revision A's
+  sign-off run, hours into `make signoff`.
 - The fix stage's repair times two kinds of net without their wires: a net
   that it creates (a buffer's or a clone's output; OpenROAD's EST-0027, the
   kit having no wire-load model) and a net that a pin swap moves to another
@@ -270,13 +283,14 @@ are large. Each flow stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, test cases, four-state reset check, testbench with coverage and mutants, synthesis through placement, early sign-off and the floorplan check |
+| `make ci` | The test command: model self-test, test cases, four-state reset check, the ECO B patch block's port bench, testbench with coverage and mutants, synthesis through placement, early sign-off and the floorplan check |
 | `make signoff` | The flow from a clean build to GDS and the fix stage, revisions A and B each with its fix stage, the three `signoff run`s side by side (base on the fixed database, each revision from its patched copy), and the project's own checks on all three; `REVISIONS=` signs off the base alone, `SIGNOFF_ARGS` adds `--release` or `--record` (the command takes them only in separate runs), `FLOW_THREADS` (12 for the recorded runs) and `ECO_THREADS` (8) pin the flow's threads |
 | `make model` | Reference model self-test against numpy |
 | `make cases` | Regenerates tests/cases/ and holds it to the committed copy |
 | `make lint` | Verilator lint of the RTL |
 | `make bench`, `make function` | The testbench runs on the RTL through `signoff`, and with coverage and mutants |
 | `make fourstate` | Four-state Icarus simulation: no output unknown after reset |
+| `make saturation-flags` | Regenerates the ECO B patch block's port vectors and holds them to the committed copy, runs its port bench on eco/eco_b/saturation_flags.sv, on each fault of tests/cases/saturation_flags/faults.txt (each must fail) and on the sweep; `make saturation-flags-sweep` runs the sweep alone: every one-token change of the block's logic must fail the bench or be proved equivalent by Yosys |
 | `make mutant-proof` | Formal proof (SymbiYosys, about 30 s) that the surviving mutant matches the RTL in the control clock domain after a core reset of `FORMAL_RESET_CYCLES` cycles (3); it fails on an undecided proof, a missing tool or a time-out |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, each from the previous database; `finish` also writes the GDS |
 | `make fix` | Timing repair on the routed database with extracted wires, reroute of the touched nets in rounds checked by the router's own rules, and its own final report and GDS |
@@ -305,8 +319,8 @@ are large. Each flow stage is redone when the content of its inputs changes.
 | doc/ | Specification (spec.rst), interface (interface.rst), chip integration (integration.rst), kernels, design review |
 | model/ | Bit-exact reference model and kernel generators |
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | Self-checking testbench, the four-state check and the SRAM simulation models |
-| tests/cases/ | Test cases generated by the model |
+| tb/ | Self-checking testbench, the four-state check, the ECO B patch block's port bench and the SRAM simulation models |
+| tests/cases/ | Test cases generated by the model, and the ECO B patch block's port vectors and faults |
 | flow/ | Constraints, flow settings by stage and the flow hooks |
 | scripts/ | Project checks, `make signoff` and the CI steps |
 | eco/ | RTL, model, case, testbench and document patches of each ECO, applied to a copy; eco/superseded/ keeps release 1.0's ECO B, which runs at commit a2f1296 and is not built here |
