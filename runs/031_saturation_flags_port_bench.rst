@@ -40,8 +40,8 @@ quotient bit 16 and 14 at accumulator bit 31 or above), and both faults are dete
 Results
 -------
 
-Run on 2026-12-29 in the checkout. The final vectors are those of the commit
-that adds the bench, and the first vectors are the generator's output before
+Run on 2026-12-29 in the checkout. The final vectors are those of commit
+188495c, which adds the bench, and the first vectors are the generator's output before
 the cleared-bit quotients were added.
 
 .. list-table::
@@ -80,7 +80,9 @@ an empty vector file it failed before the first fault.
    saturation-flags-sweep: PASS
 
 ``make saturation-flags`` takes 31 s. It was also seen to fail on a
-listed fault that the bench did not detect (the two above).
+listed fault that the bench did not detect (the two above). ``.ci/run`` on a
+fresh clone of commit 188495c, with an empty build folder and an empty HOME,
+passed all 10 steps in 9 minutes 42 seconds, 39 s of them in the new step.
 
 What was not run
 ----------------

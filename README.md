@@ -22,7 +22,7 @@ long edges. The ECOs' few hundred cells and nets do not show at this scale.
 ## Targets and results
 
 Figures come from runs 029 and 030 (records in runs/), and those of the
-ECO B patch block's port bench from run 031. Run 030 is one `make
+ECO B patch block's port bench from run 031 (commit 188495c). Run 030 is one `make
 signoff SIGNOFF_ARGS=--release FLOW_THREADS=12 ECO_THREADS=8 THREADS=5` from
 an empty build folder at commit f569cc7. It built the base and revision A,
 byte for byte equal to release 1.0's databases (run 026), and gave each
