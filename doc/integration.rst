@@ -13,15 +13,13 @@ Figures name the run that produced them (runs/). The base's figures come from ru
 PASS (the same figures as run 012 on the byte-identical database of run
 011, and again with the release bars in run 018), and revision A's from run
 018, where it was built with the ECO scripts of commit bd9e11b and passed the
-release bars. In run 030 one ``make signoff`` with the release bars from an
-empty build folder at commit f569cc7 built the base and revision A byte for
-byte equal to release 1.0's databases (run 026) and gave each SIGNOFF PASS,
-with the same figures as in runs 017 and 018. Revision B's figures come
-from run 029, where ``make eco-b`` built it on revision A with the ECO
-scripts of commit d7ed41c and a ``signoff run --record`` on it found every
-check within its limit; no run has yet given that layout SIGNOFF PASS, so revision B is not
-signed off, and its clock, scan and utilization figures, which the own
-checks give, were not measured on it. Every figure
+release bars. Revision B's figures come from run 032. In run 032 one ``make
+signoff`` with the release bars from an empty build folder at commit edb0dc0
+built the base and revision A byte for byte equal to release 1.0's databases
+(run 026) and revision B byte for byte equal to the database of run 029
+(built with the ECO scripts of commit d7ed41c), and gave each SIGNOFF PASS,
+the base and revision A with the same figures as in runs 017 and 018; every
+own check passed on each. Every figure
 that involves the SRAM macros rests on the kit's typical-only timing view and
 on their stated power, and is an estimate (last section).
 
@@ -30,7 +28,7 @@ Hand-off
 --------
 
 ``make signoff`` builds the base and both revisions from a clean checkout
-and signs each off; run 030 did so for the base and revision A. ``make views VIEWS_REVISION=fixed`` (or
+and signs each off; run 032 did so for all three. ``make views VIEWS_REVISION=fixed`` (or
 ``eco_a``, ``eco_b``) then writes the hand-off of one revision into
 ``build/views/REVISION`` (``make views-all`` writes all three). The abstract
 views that you take into the chip are also kept in the checkout, in
@@ -89,13 +87,12 @@ SPEF and the routed databases stay in the build folder.
 
 The views in ``views/fixed`` were written from run 017's fixed database,
 those in ``views/eco_a`` from revision A's database of run 018, and those in
-``views/eco_b`` from revision B's database of run 029, which run 030 built
+``views/eco_b`` from revision B's database of run 029, which run 032 built
 again byte for byte.
 Each mode's SDC is written from the SDC files that the mode of the
 revision's sign-off configuration names, so the shift SDC holds
 ``set_case_analysis 1`` on ``rst_n`` and ``ring_rst_n``. The rebuilt checks
-of run 030 held the base's and revision A's to the views that make wrote,
-and that of run 029 revision B's.
+of run 032 held each revision's views to the views that make wrote.
 
 The build folder also holds the routed database (``6_final.odb``) of each
 revision and the flow's timing, IR and congestion reports of every stage. In
@@ -127,7 +124,7 @@ the tile's own grid, fed at every M9 strap, is 0.71% (5.0 mV) on VSS and 0.57% (
 per rail at the FFT workload's power, which leaves the rest of the budget to
 the chip's grid down to the M9 straps. Revision A's drop is the same, 0.71%
 (5.0 mV) on the worse rail (run 018), and so is revision B's: 0.71% on VSS
-and 0.57% on VDD (run 029).
+and 0.57% on VDD (run 032).
 
 
 Clocks and port budgets
@@ -168,9 +165,12 @@ For the chip's clock balancing, the ``clk`` latency to use is that of the port
 registers, 479 ps at SS and 297 ps at FF, since the lanes' 410 ps budgets are
 counted from it; the ``ring_clk`` latency is 100 ps at SS and 56 ps at FF.
 The ECO scripts leave the clock tree as it is: revision B's five flag
-registers join existing leaves. On revision B's layout of run 029 the port
-skew at SS is 38.7 ps (sign-off clocks check); ``make clock-report`` has not
-run on that layout.
+registers join existing leaves. On revision B's layout (run 032, ``make
+clock-report``) the ``clk`` registers arrive at 466.7 ps on average at SS
+(421.7 to 531.8) and 286.8 ps at FF, the port registers at 480.2 ps at SS
+(spread 30.3) and 297.6 ps at FF, and the SRAM clock pins 38.3 ps before the
+register mean at SS (estimate); the port skew at SS is 38.7 ps (sign-off
+clocks check).
 
 The port budgets of the specification count from the mean arrival at the
 port registers (Specification, Interfaces and budgets): in functional mode
@@ -245,14 +245,11 @@ netlist.
 Revision A adds no flop; ``make check-layout`` finds the same 16 chains on
 its database (run 018). Revision B adds its five flag registers to chains of
 ``clk``, each before a different free-running flop that the ECO script picks
-by place on revision A's unchanged cells. On the revision B layouts of runs
-025 and 027 they landed in two chains (``make check-layout``): flags 0 to 2
-lengthen chain 10 from 648 to 651 flops and flags 3 and 4 chain 11 from 647
-to 649, and every other chain kept its length; the scan shift simulation
-passed through every chain with these lengths. Revision B's test program
-must use them. ``make check-layout`` and ``make scan-shift`` have not run on
-the layout of run 029, whose flags the same script placed on the same
-revision A.
+by place on revision A's unchanged cells. On revision B's layout (run 032,
+``make check-layout``) flags 0 to 2 lengthen chain 10 from 648 to 651 flops
+and flags 3 and 4 chain 11 from 647 to 649, and every other chain keeps its
+length; the scan shift simulation passes through every chain with these
+lengths. Revision B's test program must use them.
 
 
 Revisions
@@ -290,15 +287,12 @@ Revisions
        whose ports are given in `Revision B patch block`_. Pins and macros are unchanged; the five
        flag registers are new sinks on existing clock leaves and join existing
        scan chains, each before a different free-running flop.
-       Run 029: ECO B placed its 226 patch cells by their nets' pull and
-       moved none; revision B's first fix stage added 3 slew buffers and 3
-       hold buffers. The ``signoff run --record`` on it counted 232 cells
-       added and 0% moved, worst setup +5.7 ps at SS (from the core reset's
+       ECO B places its 226 patch cells by their nets' pull and moves
+       none; revision B's first fix stage adds 3 slew buffers and 3 hold
+       buffers. Run 032: SIGNOFF PASS with the release bars; 232 cells
+       added, 0% moved, worst setup +5.7 ps at SS (from the core reset's
        synchronizer into lane input 0, outside the patch) and worst hold
-       +6.3 ps at FF; every check met its limit, and the run failed only
-       on the five rows of signoff/pending, under which nothing failed any
-       more (since removed). No run has yet given it SIGNOFF PASS, so
-       revision B is not signed off.
+       +6.3 ps at FF.
 
 Revision B patch block
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -951,3 +951,33 @@ something are beside this file.
      - 
      - 
      - 031
+   * - 032a
+     - make signoff SIGNOFF_ARGS=--release FLOW_THREADS=12 ECO_THREADS=8 THREADS=5 from a clean checkout of edb0dc0 and an empty build folder, 5 h 36 min: the base built byte for byte equal to release 1.0's, SIGNOFF PASS with the release bars, 30 passed
+     - sign-off
+     - +23.1 (base)
+     - 
+     - +8.6 (base)
+     - 0
+     - 0
+     - 10,264 (base)
+     - 032
+   * - 032b
+     - The same make: revision A byte for byte equal to release 1.0's, SIGNOFF PASS with the release bars, 30 passed
+     - sign-off
+     - +23.1 (A)
+     - 
+     - +8.7 (A)
+     - 
+     - 0
+     - 10,274 (A)
+     - 032
+   * - 032c
+     - The same make: revision B byte for byte equal to run 029's (0a26c132...), SIGNOFF PASS with the release bars, 30 passed; every own check of the three levels passes, revision B's layout checks for the first time; a --record run of revision B beside it passes and renews equal figures
+     - sign-off
+     - +5.7 (B)
+     - 
+     - +6.3 (B)
+     - 
+     - 0
+     - 10,299 (B)
+     - 032

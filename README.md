@@ -14,51 +14,46 @@ clock loads programs and tables and reads status.
 The routed tile, north up (`make picture`, scripts/gds_picture.py): left the
 base from the fixed GDS of run 017, which every later build has made again
 with the same shapes, right revision B from its GDS of run 029 (`make picture
-PICTURE_REVISION=eco_b`, commit d7ed41c). M3 to M5 in blues, M6 orange, M7 red
+PICTURE_REVISION=eco_b`, commit d7ed41c), which run 032's GDS draws again
+byte for byte. M3 to M5 in blues, M6 orange, M7 red
 and the M9 supply straps grey. The M7 supply straps stand every 10.8 um among
 the M7 wire over the middle of the tile, and the SRAM columns lie along the
 long edges. The ECOs' few hundred cells and nets do not show at this scale.
 
 ## Targets and results
 
-Figures come from runs 029 and 030 (records in runs/), and those of the
-ECO B patch block's port bench from run 031 (commit 188495c). Run 030 is one `make
-signoff SIGNOFF_ARGS=--release FLOW_THREADS=12 ECO_THREADS=8 THREADS=5` from
-an empty build folder at commit f569cc7. It built the base and revision A,
-byte for byte equal to release 1.0's databases (run 026), and gave each
-SIGNOFF PASS with the release bars. It built revision B too, but it ended
-with its working session before revision B's sign-off run gave a verdict. Revision B's figures are those of run 029, the last finished
-layout of revision B (commit d7ed41c), from the `signoff run --record` on
-it, in which every check met its limit and which failed only on the pending
-rows that it showed to be stale (since removed). No run has yet given revision B SIGNOFF
-PASS, so revision B is not signed off. The make runs its own checks after
-revision B's sign-off; on the base and revision A they were run by hand
-beside ECO B in run 030, with the commands of scripts/signoff.sh, and all
-passed with the figures below (EX5 reserve, utilization, SLVT share, clock
-tree, scan and four-state reset) unchanged from run 027.
+Figures come from run 032 (records in runs/), one `make signoff
+SIGNOFF_ARGS=--release FLOW_THREADS=12 ECO_THREADS=8 THREADS=5` from an
+empty build folder in a clean checkout of commit edb0dc0, and those of the
+ECO B patch block's port bench from run 031 (commit 188495c). Run 032 gave
+SIGNOFF PASS with the release bars at all three levels, the base, revision A
+and revision B, and every own check passed (EX5 reserve, utilization, SLVT
+share, clock tree, scan shift and four-state reset on each level, and the
+patch block's port bench). It built the three routed databases byte for byte
+equal to those of run 030 (SHA-256 in runs/032).
 Timing uses wires extracted from the routed database. The SRAM macros
 have only a typical timing view and no power model, so every timing, power
 and IR figure that involves them is an estimate.
 
-| Target | Specification | Base, fixed (run 030) | Revision A (run 030) | Revision B (run 029, not signed off) |
+| Target | Specification | Base, fixed (run 032) | Revision A (run 032) | Revision B (run 032) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS with `--release` in the checkout: 30 passed; not applicable: frozen, antenna, levels, faults | PASS with `--release` from its patched copy: 30 passed; not applicable: lock, antenna, levels, faults | no SIGNOFF PASS yet: in the `--record` run from its patched copy every check met its limit, and the run failed only on the five pending rows, since removed, under which nothing failed (run 029); no `--release` run |
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps | func: +5.7 ps at SS, from the core reset's synchronizer into lane input 0 (register paths at TT +264.9, FF +332.5; the output paths' slack at TT and FF was not read); shift: +781.9 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS with `--release` in the checkout: 30 passed; not applicable: frozen, antenna, levels, faults | PASS with `--release` from its patched copy: 30 passed; not applicable: lock, antenna, levels, faults | PASS with `--release` from its patched copy: 30 passed; not applicable: lock, antenna, levels, faults |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 983.04 MHz (1017.25 ps) | func: +23.1 ps worst setup slack at SS (TT +226.4, FF +290.7); shift: +781 ps | func: +23.1 ps at SS (TT +226.5, FF +290.7); shift: +781.3 ps | func: +5.7 ps at SS, from the core reset's synchronizer into lane input 0 (TT +190.5, FF +257.4); shift: +781.9 ps |
 | Hold at SS, TT and FF | no violation | func: +34.4, +20.2, +8.6 ps; shift: +11.9, +12.5, +8.6 ps | func: +34.4, +20.2, +8.7 ps; shift: +12.0, +12.5, +8.7 ps | func: +33.2, +19.9, +6.3 ps; shift: +12.2, +13.3, +6.3 ps |
 | EX5 write-back reserve at SS | at least 100 ps (doc/spec.rst, Pipeline) | +124.4 ps on the fixed database with its own extraction (`make ex5-reserve`) | spent by ECO A: its result registers carry the ordinary 30 ps of uncertainty, and the worst setup path above is the base's | as revision A |
 | Slew, capacitance, fanout | within Liberty's limits | pass (the fix stage repairs the one slew pin that the routed database has, runs/011) | pass (the fix stage found no slew, setup or hold repair to make) | pass (the first fix stage adds 3 buffers on the one slew net and 3 hold buffers; the second and third change nothing, runs/029) |
 | Standard cells | about 50,000 (an estimate) | 67,458 synthesized, 71,484 placed (10,264 um2) | 67,528 synthesized from revision A's RTL; ECO A added 100 cells and moved 0 of 71,584 placed | 67,013 synthesized from revision B's RTL; ECO B added 226 cells and moved none; with its fix stage, sign-off counts 232 added (at most 400) and 0% moved (10,299 um2) |
 | `TABLE_DEPTH` | 4 to 16 | 10, set by the FFT-256 program's 10 address generation entries (run 001) | 10 | 10 |
 | Outline | 4:1 at 46% starting utilization, die at most 31,200 um2 | die 88.02 x 352.08 um (30,990 um2), core 85.32 x 349.38 um, 45.99% | unchanged (frozen check passes) | unchanged (frozen check passes) |
-| Final utilization | (no limit) | 47.9% with taps | 47.9% with taps | not measured on this layout (`make check-layout` not run) |
-| SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) | not measured on this layout (`make check-layout` not run) |
+| Final utilization | (no limit) | 47.9% with taps | 47.9% with taps | 48.0% with taps |
+| SLVT share | at most 28% of cells | 0.47% (337 cells, `make check-layout`) | 0.47% (337 cells, `make check-layout`) | 0.47% (338 cells, `make check-layout`) |
 | Global-route overflow | none | 0, 25.0% of the tracks used | (the ECO routes its 200 nets and 21 released ones, runs/018) | (the ECO routes its 458 nets in five rounds, runs/029) |
 | Detailed route | no violation, M2 to M7 | routing check passes; 507 mm of wire and 791,852 vias | routing check passes; 508 mm of wire and 793,454 vias | routing check passes: 0 opens of 71,541 nets, 0 shorts; 513 mm of wire |
 | DRC | no violation | 0 markers judged, in 65 of 324 windows | 0 markers judged, in 65 of 324 windows | DRC check passes |
 | LVS | match | passes | passes | passes: 0 shorts, 0 opens of 71,543 nets |
 | Static IR drop | at most 2% per rail | 0.71% on VSS (5.0 mV), 0.57% on VDD (estimate) | 0.71% (5.0 mV) on the worse rail (estimate) | 0.71% on VSS (5 mV), 0.57% on VDD (estimate) |
 | Power, FFT workload | (no limit) | 71.1 mW, 46.9 mW of it the SRAMs' stated power (estimate) | 71.1 mW (estimate) | 71.2 mW (estimate) |
-| Clock tree | SRAM clock pins about 50 ps early | clk latency 464 ps at SS, register skew 113 ps; SRAM pins 38 ps before the register mean at SS (estimate) | clk latency 464 ps at SS, register skew 112 ps (tree unchanged) | tree unchanged, the flags on existing leaves (frozen check passes); latency and skew not measured on this layout (`make clock-report` not run) |
+| Clock tree | SRAM clock pins about 50 ps early | clk latency 464 ps at SS, register skew 113 ps; SRAM pins 38 ps before the register mean at SS (estimate) | clk latency 464 ps at SS, register skew 112 ps (tree unchanged) | tree unchanged, the flags on existing leaves (frozen check passes); clk latency 467 ps at SS, register skew 110 ps; SRAM pins 38 ps before the register mean at SS (estimate) |
 | Port registers | budgets from the mean arrival | port skew 41 ps (signoff clocks check passes) | port skew 40 ps (signoff clocks check passes) | port skew 38.7 ps at SS (signoff clocks check passes) |
 | FFT-256 throughput | `fft256_cycles` at most 1,120 | 1,088 | 1,088 | 1,088 |
 | Read-to-write latency | at most 9 cycles | 7 | 7 | 7 |
@@ -67,36 +62,29 @@ and IR figure that involves them is an estimate.
 | Equivalence, RTL match, structure, crossings | pass | pass on the final netlist | pass on the final netlist against revision A's RTL | pass on the final netlist against revision B's RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% | 100%, 95%; the patch block's port bench detects each of its 23 listed faults and 103 of 186 one-token faults, the other 45 that compile proved equivalent (run 031) |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
-| Scan | about 16 chains, ring domain on its own | 16 chains (15 of 647 or 648 flops on clk, 117 on ring_clk); the shift simulation passes on every chain of the fixed netlist with no SRAM enabled or changed | 16 chains, unchanged (ECO A adds no flop); the shift simulation passes on every chain | 16 chains, the five flags joining chains of clk; lengths and the shift simulation not run on this layout (`make check-layout`, `make scan-shift`) |
-| Four-state reset | no output unknown after reset | passes | passes on revision A's RTL | passes on revision B's RTL (run 027; that RTL has not changed since) |
+| Scan | about 16 chains, ring domain on its own | 16 chains (15 of 647 or 648 flops on clk, 117 on ring_clk); the shift simulation passes on every chain of the fixed netlist with no SRAM enabled or changed | 16 chains, unchanged (ECO A adds no flop); the shift simulation passes on every chain | 16 chains, the five flags joining chains of clk: chain 10 of 651 flops and chain 11 of 649, the others unchanged; the shift simulation passes on every chain |
+| Four-state reset | no output unknown after reset | passes | passes on revision A's RTL | passes on revision B's RTL |
 
 
 ## Status
 
-**The base and revision A are signed off; revision B is not (runs 029 and
-030).** Revision B decides a saturation clamp on the rounded quotient:
-release 1.0's revision B flagged a narrowing whose truncated quotient -32769
-rounds to -32768.
+**The base, revision A and revision B are signed off (run 032).** Revision
+B decides a saturation clamp on the rounded quotient: release 1.0's revision
+B flagged a narrowing whose truncated quotient -32769 rounds to -32768.
 
-- Base and revision A: run 030, one `make signoff` with the release bars
-  from an empty build folder at commit f569cc7, built both byte for byte
-  equal to release 1.0's databases and gave each SIGNOFF PASS. The own
-  checks, run by hand on both beside ECO B, passed.
-- Revision B: `make eco-b` builds it (run 029, commit d7ed41c). ECO B on
-  revision A places each patch cell at the weighted mean of the other pins
-  of its nets, over passes in which the other new cells move too, and moves
-  no existing cell. Its 458 nets route in five rounds, and its first fix
-  stage adds 3 slew buffers and 3 hold buffers; the second and third change
-  nothing. In the `signoff run --record` on that layout every check met its limit
-  (setup +5.7 ps at SS, hold +6.3 ps at FF, 232 cells added, 0% moved), and
-  the run failed only on the five rows of signoff/pending, under which
-  nothing failed any more and which were then removed. No sign-off run since has given it
-  SIGNOFF PASS, and the own checks on the layout (scan shift, check-layout,
-  clock reports) have not run on it. Run 030 built revision B again byte
-  for byte equal to run 029's database, and the run ended with its working
-  session before revision B's sign-off run gave a verdict.
-- The one `make signoff` that signs off all three configurations is still
-  to be done.
+- Run 032, one `make signoff` with the release bars from an empty build
+  folder in a clean checkout of commit edb0dc0, gave SIGNOFF PASS at all
+  three levels, and every own check passed. A `signoff run --record` of
+  revision B from its own patched copy, beside the make's, renewed its
+  figures in runs/signoff.csv.
+- The base and revision A are byte for byte equal to release 1.0's
+  databases, and revision B to the database of run 029, from which
+  views/eco_b and the picture were made.
+- Revision B: ECO B on revision A places each patch cell at the weighted
+  mean of the other pins of its nets, over passes in which the other new
+  cells move too, and moves no existing cell. Its 458 nets route in five
+  rounds, and its first fix stage adds 3 slew buffers and 3 hold buffers;
+  the second and third change nothing.
 - Release 1.0 (run 026, commit a2f1296) signed off all three configurations
   from one `make signoff`; its revision B has the false flag. Its ECO B
   patches and script are kept in eco/superseded/eco_b_1_0 and run at that
@@ -116,21 +104,22 @@ Closed at this commit:
 - The full-size RTL, frozen at commit 7edea9e and changed after freeze for the
   reasons in doc/spec.rst (RTL freeze).
 - Timing at every corner in both modes, slew, IR drop, DRC, routing and every
-  other sign-off check on the base and revision A, with the release bars,
-  from one `make signoff` from an empty build folder (run 030).
+  other sign-off check on the base, revision A and revision B, with the
+  release bars, and the own checks on each, from one `make signoff` from an
+  empty build folder (run 032).
 - Revision B's RTL, patch block and ECO script decide a saturation clamp on
   the rounded quotient; the case alu_saturation_round fails the bench on
   the unmended RTL and passes on the mended one (runs/027), and the
-  equivalence check passes on revision B's final netlist (run 029).
+  equivalence check passes on revision B's final netlist (run 032).
 - ECO B's script places its patch by the pull of the patch's nets (the
   clique model, nets of more than 16 pins left out), and reports the patch's
   slack with wire loads from each new net's half perimeter; `make eco-b`
-  builds revision B with it, and every sign-off check meets its limit on
-  the result (runs/029).
+  builds revision B with it (runs/029), and the result is signed off (run
+  032).
 - Hand-off views of the base and both revisions (views/fixed, views/eco_a,
   views/eco_b), each mode's SDC written from the files of that mode in the
   sign-off configuration, held to what make builds by each configuration's
-  rebuilt check (the base and revision A in run 030, revision B in run 029).
+  rebuilt check (run 032).
 - The power grid with straps on every layer from M5 to M9, each pair of
   layers joined at its own cut pitch (doc/spec.rst, Power grid).
 - The fix stage inside `make fix` and `make signoff`: it repairs slew, setup
@@ -184,15 +173,9 @@ Open:
   fix stages bar pin swaps; the base's and revision A's fix stages, which
   make no setup repair, allow them. Estimated and extracted wires cannot be
   mixed in one session (EST-0104).
-- Revision B is not signed off: no run has given its layout of run 029
-  SIGNOFF PASS, and the own checks have not run on it (see Status).
-- The whole `make signoff` no longer fits in a working session of 6 hours on
-  the machine of run 030, which ran the same steps about 1.85 times slower
-  than run 026's: the base's detailed routing took 2 hours 12 minutes
-  against 1 hour 12 minutes, and ECO A 1 hour 16 minutes against 40
-  minutes. Run 026 took 4 hours 29 minutes in all; run 030 reached ECO B
-  after 4 hours 40 minutes. Revision B's routing took 1 hour 22 minutes in
-  run 029 on a faster machine.
+- The whole `make signoff` took 5 hours 36 minutes in run 032, close to
+  the 6 hours of a working session. On the machine of run 030, which ran
+  the same steps about 1.85 times slower, it does not fit in a session.
 - ECO A's script still places each patch cell at the centre of its pins and
   repairs hold before routing with the patch timed without wires; ECO B's
   placement by its nets' pull was not tried on it. Revision A meets timing
@@ -212,7 +195,7 @@ Open:
   M2, 16 on M4 and 9 on M5, end-of-line keep-outs and corner spacings on
   `ex5_pack[1]` of ALU 4, `ex5_pack[2]` of ALU 3, `accumulator[26]` of ALUs
   0 and 1, `accumulator[17]` of ALU 2 against `u_config/eco_b_068`, and
-  `u_config/_003_` (runs 029 and 030). The sign-off routing check and LVS found
+  `u_config/_003_` (runs 029, 030 and 032). The sign-off routing check and LVS found
   no short or open, and its DRC check, which samples windows, passed.
 - After the first pass of detailed routing, 58% of the markers lie on M2, at
   pin access. Cell padding removed only 4% of them (runs/022), so abutting
@@ -238,7 +221,7 @@ Open:
 - The clk registers spread over 113 ps at SS and the tree needed 1,646 hold
   buffers, against the aims of 60 ps and 1,000 (runs/011).
 - Detailed routing takes 67 to 78 minutes on 12 threads on the machines of
-  runs 022 and 024 and 132 minutes on that of run 030, with the passes of
+  runs 022, 024 and 032 and 132 minutes on that of run 030, with the passes of
   runs 011 and 017, which took 153 and 219 minutes on earlier machines. Run 024 did not take cell padding
   into the base (runs/022).
 - The clk trunk has double spacing at the default width and runs from M4 up,
